@@ -4,9 +4,9 @@
 package tce_pkg;
 
   // Sizes
-  localparam int CHANNELS_PER_GROUP = 8;
+  localparam int CHANNELS_PER_GROUP = 12;
   localparam int TILES              = 16;
-  localparam int TILE_SCAN_CHAINS   = 12;
+  localparam int TILE_SCAN_CHAINS   = 15;
   localparam int TOP_SCAN_CHAINS    = 20;
   localparam int SCAN_PORTS         = TOP_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
 
