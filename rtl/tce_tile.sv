@@ -56,8 +56,7 @@ module tce_tile
   // --------------------------------------------------------------------------
   logic                 in_valid;
   logic signed [7:0]    in_act;
-  logic [SLOT_BITS-1:0] in_slot;
-  logic                 in_set;
+  logic [2*SLOTS-1:0]   in_select [2];
   logic                 in_start;
   logic                 in_row;
   logic                 in_pixel;
@@ -71,13 +70,26 @@ module tce_tile
     end
   end
 
+  // The weight select is registered one-hot over set and slot, in two
+  // copies that each drive half of the kernel word, to keep the decode and
+  // its fanout out of the multiply cycle.
+  logic [2*SLOTS-1:0] select_decode;
+
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        select_decode[set*SLOTS+slot] = (tok_set == 1'(set)) & (tok_slot == SLOT_BITS'(slot));
+      end
+    end
+  end
+
   // Fields hold between tokens to keep the multipliers quiet
   always_ff @(posedge clk) begin
     if (tok_valid) begin
-      in_act   <= tok_act;
-      in_slot  <= tok_slot;
-      in_set   <= tok_set;
-      in_start <= tok_start;
+      in_act       <= tok_act;
+      in_select[0] <= select_decode;
+      in_select[1] <= select_decode;
+      in_start     <= tok_start;
       in_row   <= tok_row;
       in_pixel <= tok_pixel;
       in_zero  <= tok_zero;
@@ -137,21 +149,17 @@ module tce_tile
   // --------------------------------------------------------------------------
   // Weight select and multiply
   // --------------------------------------------------------------------------
-  logic [SLOTS-1:0]     slot_match;
-  logic [WORD_BITS-1:0] set_word [SLOTS];
   logic [WORD_BITS-1:0] kernel;
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_match[slot] = (in_slot == SLOT_BITS'(slot));
-      set_word[slot]   = in_set ? weight[1][slot] : weight[0][slot];
-    end
-  end
-
-  always_comb begin
     kernel = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      kernel = kernel | ({WORD_BITS{slot_match[slot]}} & set_word[slot]);
+    for (int half = 0; half < 2; half++) begin
+      for (int set = 0; set < 2; set++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          kernel[64*half +: 64] = kernel[64*half +: 64]
+                                | ({64{in_select[half][set*SLOTS+slot]}} & weight[set][slot][64*half +: 64]);
+        end
+      end
     end
   end
 
@@ -251,6 +259,7 @@ module tce_tile
   // entry 1 upper and entry 1 lower, so that each bit selects one block of
   // exp_data without a decode on the way to the bank adder.
   logic [3:0] read_position;
+  logic [3:0] lane_position [4];
   logic       read_pointer;
   logic       fifo_not_empty;
   logic       fifo_full;
@@ -270,11 +279,19 @@ module tce_tile
   always_ff @(posedge clk) begin
     if (tile_reset) begin
       read_position  <= 4'b0001;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_position[lane] <= 4'b0001;
+      end
       fifo_not_empty <= 1'b0;
       fifo_full      <= 1'b0;
     end else begin
       if (advance) begin
         read_position <= {read_position[2:0], read_position[3]};
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (advance) begin
+          lane_position[lane] <= {lane_position[lane][2:0], lane_position[lane][3]};
+        end
       end
       fifo_not_empty <= (occupancy_next != 3'd0);
       fifo_full      <= (occupancy_next >= 3'd2);
@@ -314,10 +331,15 @@ module tce_tile
   end
 
   assign exp_valid = fifo_not_empty;
-  assign exp_data  = ({WORD_BITS{read_position[0]}} & entry_upper[0])
-                   | ({WORD_BITS{read_position[1]}} & entry_lower[0])
-                   | ({WORD_BITS{read_position[2]}} & entry_upper[1])
-                   | ({WORD_BITS{read_position[3]}} & entry_lower[1]);
+
+  // Each 32-bit lane of exp_data has its own copy of the read position, so
+  // no select fans out to more than 32 mux bits on the way to the bank.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign exp_data[32*lane +: 32] = ({32{lane_position[lane][0]}} & entry_upper[0][32*lane +: 32])
+                                   | ({32{lane_position[lane][1]}} & entry_lower[0][32*lane +: 32])
+                                   | ({32{lane_position[lane][2]}} & entry_upper[1][32*lane +: 32])
+                                   | ({32{lane_position[lane][3]}} & entry_lower[1][32*lane +: 32]);
+  end
 
   // --------------------------------------------------------------------------
   // Design checks
