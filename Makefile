@@ -1,0 +1,82 @@
+# ============================================================================
+# Makefile : build driver for every level of the design
+# ============================================================================
+# Stages run in order and each restarts from the database of the one before.
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a hash of its input files and
+# settings, and the stamp is rewritten only when that hash changes.
+
+NUM_CORES ?= 4
+BUILD     := build
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE help ci
+
+help:
+	@echo "tile: tile-synth tile-floorplan tile-place tile-clock tile-views"
+	@echo "      tile-equivalence tile-early tile-check ci-tile tile-clean"
+	@echo "ci:   runs $(CI_TARGETS) in turn (NUM_CORES=$(NUM_CORES))"
+
+include tools/tools.mk
+
+# ============================================================================
+# Kit
+# ============================================================================
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LIB  := $(KIT_DIR)/lib/NLDM
+KIT_VTS  := LVT RVT SLVT
+
+# $(call kit_libs,corner) for every threshold, LVT first
+kit_libs = $(foreach vt,$(KIT_VTS), \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+LIBS_SS    := $(strip $(call kit_libs,SS))
+LIBS_FF    := $(strip $(call kit_libs,FF))
+TECH_LEF   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+RC_TCL     := $(KIT_DIR)/setRC.tcl
+TRACKS_TCL := $(KIT_DIR)/openRoad/make_tracks.tcl
+
+# Cells kept out of synthesis and repair. The fractional drive strengths
+# crowd the pins, and only the LVT DFFHQN flops have a scan twin (SDFH).
+# Layout may size the scan flops once they are in.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+                   DFFHQN*_R DFFHQN*_SL SDFL* SDFH*_R SDFH*_SL
+DONT_USE        := $(DONT_USE_COMMON) SDF*
+LAYOUT_DONT_USE := $(DONT_USE_COMMON)
+
+SDC_HELPER_DIR := /opt/signoff
+PYTHON         ?= python3
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(call stamp,files,settings) as the recipe of a stamp target
+quote = '$(subst ','\'',$(1))'
+define stamp
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call quote,$(2)) $(call quote,$(TOOL_VERSIONS)) > $@.settings
+	@sha256sum $(1) $@.settings | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(call clean_log,log,codes) fails where the log holds any of the codes
+clean_log = ! grep -E '$(subst $(space),|,$(strip $(2)))' $(1) || { echo "$(1): failures above"; exit 1; }
+
+# ============================================================================
+# Levels
+# ============================================================================
+# Each level's block.mk adds its CI target to CI_TARGETS.
+CI_TARGETS :=
+
+include $(sort $(wildcard flow/*/block.mk))
+
+ci:
+	@set -e; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target; done
