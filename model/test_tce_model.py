@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_tce_model.py : hand-computed checks of the reference model
+# =============================================================================
+import pathlib
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import tce_model  # noqa: E402
+
+
+def empty_weights(channels):
+    return np.zeros((channels, tce_model.OUTPUT_CHANNELS, 4, 4), dtype=np.int64)
+
+
+class OnePixel(unittest.TestCase):
+    """H = W = 1, C = 1: the frame is the activation times each kernel."""
+
+    def setUp(self):
+        self.weights = empty_weights(1)
+        self.weights[0, 0] = [[1, 2, 3, 4], [5, 6, 7, 8], [-1, -2, -3, -4], [127, -128, 0, 9]]
+        self.weights[0, 15] = -128
+        self.activations = np.array([[[-2]]])
+
+    def test_frame(self):
+        frame, _ = tce_model.run_layer(1, 1, 1, self.activations, self.weights)
+        expected_0 = [[-2, -4, -6, -8], [-10, -12, -14, -16], [2, 4, 6, 8], [-254, 256, 0, -18]]
+        self.assertEqual(frame.shape, (16, 4, 4))
+        self.assertEqual(frame[0].tolist(), expected_0)
+        self.assertEqual(frame[15].tolist(), [[256] * 4] * 4)
+        self.assertEqual(int(np.abs(frame[1:15]).sum()), 0)
+
+    def test_order(self):
+        _, order = tce_model.run_layer(1, 1, 1, self.activations, self.weights)
+        expected = [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1), (3, 0), (3, 1),
+                    (0, 2), (0, 3), (1, 2), (1, 3), (2, 2), (2, 3), (3, 2), (3, 3)]
+        self.assertEqual(order, expected)
+
+    def test_packing(self):
+        beats = tce_model.result_beats(tce_model.transposed_convolution(self.activations, self.weights))
+        self.assertEqual(len(beats), 16)
+        word = tce_model.pack_result(beats[0])
+        self.assertEqual(word & 0xFFFFFFFF, 0xFFFFFFFE)
+        self.assertEqual(word >> (32 * 15), 256)
+        self.assertEqual(tce_model.weight_words(self.weights)[0] & 0xFFFF, 0x0201)
+        self.assertEqual(tce_model.weight_words(self.weights)[0] >> 120, 0x09)
+
+    def test_plan(self):
+        self.assertEqual(tce_model.planned_cycles(self.activations, 8), 16)
+        self.assertEqual(tce_model.token_count(self.activations, 8), 2)
+
+
+class FourPixels(unittest.TestCase):
+    """H = W = 2, C = 2: overlapping windows and two input channels."""
+
+    def setUp(self):
+        self.weights = empty_weights(2)
+        self.weights[0, 0] = 1
+        self.weights[1, 0] = 5
+        self.activations = np.array([[[1, 2], [3, 4]], [[0, 0], [0, -1]]])
+
+    def test_frame(self):
+        frame, _ = tce_model.run_layer(2, 2, 2, self.activations, self.weights)
+        expected_0 = [[1, 1, 3, 3, 2, 2],
+                      [1, 1, 3, 3, 2, 2],
+                      [4, 4, 5, 5, 1, 1],
+                      [4, 4, 5, 5, 1, 1],
+                      [3, 3, 2, 2, -1, -1],
+                      [3, 3, 2, 2, -1, -1]]
+        self.assertEqual(frame[0].tolist(), expected_0)
+        self.assertEqual(int(np.abs(frame[1:]).sum()), 0)
+
+    def test_order(self):
+        _, order = tce_model.run_layer(2, 2, 2, self.activations, self.weights)
+        self.assertEqual(len(order), 36)
+        self.assertEqual(len(set(order)), 36)
+        self.assertEqual(order[8:12], [(0, 4), (0, 5), (1, 4), (1, 5)])
+        self.assertEqual(order[12:20], [(2, 0), (2, 1), (3, 0), (3, 1), (4, 0), (4, 1), (5, 0), (5, 1)])
+        self.assertEqual(order[-1], (5, 5))
+
+    def test_stream(self):
+        self.assertEqual(tce_model.activation_stream(self.activations, 8), [1, 0, 2, 0, 3, 0, 4, -1])
+        self.assertEqual(tce_model.activation_stream(self.activations, 1), [1, 2, 3, 4, 0, 0, 0, -1])
+        self.assertEqual(tce_model.activation_beats(self.activations, 8), [0xFF04000300020001])
+
+    def test_plan(self):
+        # One group: row 0 at 4 + 4 + 4, last row at 8 + 8 + 8.
+        self.assertEqual(tce_model.planned_cycles(self.activations, 8), 36)
+        # Two groups of one channel: group 0 rows at 12 each, group 1 rows 0 and 1.
+        self.assertEqual(tce_model.planned_cycles(self.activations, 1), 12 + 12 + 12 + 24)
+        self.assertEqual(tce_model.token_count(self.activations, 1), 1 + 4 + 4)
+
+
+if __name__ == "__main__":
+    unittest.main()
