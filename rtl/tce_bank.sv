@@ -25,6 +25,18 @@ module tce_bank
 
   localparam int LANES = WORD_BITS / SUM_BITS;
 
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The reset is registered here because this unit sits up to 550 um from
+  // the reset synchronizer at the west edge.
+  logic bank_reset;
+
+  always_ff @(posedge clk) begin
+    bank_reset <= reset;
+  end
+
   // --------------------------------------------------------------------------
   // Read-modify-write
   // --------------------------------------------------------------------------
@@ -86,7 +98,7 @@ module tce_bank
   logic [1:0] lane;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       lane <= 2'd0;
     end else if (lane_send) begin
       lane <= lane + 2'd1;

@@ -27,6 +27,18 @@ module tce_result_stream
   localparam int ENTRIES   = 4;
   localparam int BEAT_BITS = TILES * SUM_BITS;
 
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The reset is registered here because this unit sits up to 550 um from
+  // the reset synchronizer at the west edge.
+  logic stream_reset;
+
+  always_ff @(posedge clk) begin
+    stream_reset <= reset;
+  end
+
   // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
@@ -88,7 +100,7 @@ module tce_result_stream
   // Pointers, valid flags and handshake
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (stream_reset) begin
       entry_valid   <= '0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -121,7 +133,7 @@ module tce_result_stream
   // Design checks
   // --------------------------------------------------------------------------
   skid_overflow : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !lane_send || !entry_valid[write_pointer]
+    @(posedge clk) disable iff (stream_reset !== 1'b0) !lane_send || !entry_valid[write_pointer]
   ) else $error("lane pushed into a full skid buffer");
 
 endmodule
