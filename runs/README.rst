@@ -44,11 +44,11 @@ Run                    Stage       WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DR
 first synthesis        synthesis   3 est.                                            72,850.0
 regions as fences      placement   -947.4      -22,108   38.8                        108,393.8   tce_floorplan_place
 slew repair only       placement   -391.8      -5,811    3.7                         108,353.4   tce_floorplan_place
-timing repair          placement   27.7        0         16.0       0                108,646.4   tce_floorplan_place
+timing repair          placement   40.0        0         16.0       0                108,648.5   tce_floorplan_place
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
-cells are 21,471 after synthesis (5,817 registers) and 37,140 after
-placement, of which about 15,700 are buffers, with 14,220 taps besides. The
+cells are 21,471 after synthesis (5,817 registers) and 37,313 after
+placement, of which about 15,900 are buffers, with 14,220 taps besides. The
 overflow is that of a trial global route of the placed database, outside the
 flow. No top run has been routed, so no DRC count exists yet.
