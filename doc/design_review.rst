@@ -1,0 +1,166 @@
+.. ==========================================================================
+.. design_review.rst : design review findings and their cover
+.. ==========================================================================
+
+=======================
+Nihal-TCE Design Review
+=======================
+
+The plan in the Nihal-TCE Specification was checked against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every fault that a case could show is listed below with
+its severity, the fix now in the specification and the test or run that covers
+it. DR-14 to DR-16 were found later, also by reading the plan, and are fixed in
+the same way. The fixes are stated as built, with G = 12 and four weight buses.
+Testbench runs are named by their ``+test`` plusarg and test cases by their
+names.
+
+1. Findings
+===========
+
+The findings and their cover are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-1  | With H = W = 2 and C = 8 the last    | High     | A flush token with ``tok_row``   | ``shapes`` with H = W = 1, 2 and |
+|       | two column pairs of a row leave only |          | and ``tok_zero`` follows the     | 15 (``shape_1x1x1``,             |
+|       | with the next row's first token, and |          | last pixel of the last group,    | ``shape_2x2x8``,                 |
+|       | no token follows the layer's last    |          | and the layer's first token      | ``shape_15x15x1``), checking     |
+|       | pixel. Sixteen positions (rows 2H -  |          | (``tok_start``) clears the       | every position of the frame and  |
+|       | 2 to 2H + 1, columns 2W - 2 to 2W +  |          | window and exports nothing.      | ``res_tlast``. ``patterns`` with |
+|       | 1) never stream and ``res_tlast``    |          |                                  | five layers back to back.        |
+|       | never comes. The layer's first token |          |                                  |                                  |
+|       | also exported a window that had      |          |                                  |                                  |
+|       | never been cleared.                  |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-2  | The first token of group 1 looked    | High     | Every token carries its group's  | ``shapes`` with C = 64           |
+|       | like the first token of a row of     |          | weight set (``tok_set`` = g mod  | (``shape_1x1x64``,               |
+|       | group 0, so a tile could not tell    |          | 2). The set changes at the       | ``shape_3x6x64``) and with C not |
+|       | when to change weight sets.          |          | group's first token, whose row   | a multiple of 12                 |
+|       |                                      |          | export still takes the old       | (``shape_2x2x20``,               |
+|       |                                      |          | window.                          | ``shape_15x1x13``,               |
+|       |                                      |          |                                  | ``shape_1x15x3``), compared with |
+|       |                                      |          |                                  | the model. ``workload``.         |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-3  | When every pixel has at most one     | High     | Exports are paced in advance by  | ``patterns`` with the all-zero   |
+|       | nonzero activation, an export        |          | two credits at the feeder. A     | layer ``zero_4x5x16`` and one    |
+|       | arrives every cycle. A stall that    |          | row's first token takes two, a   | nonzero per pixel in             |
+|       | reached the tiles three or four      |          | pixel's first token one, and the | ``single_7x7x24``. ``shapes``    |
+|       | cycles later let two or three        |          | sequencer returns one in the     | with C = 1 and 3. The RTL        |
+|       | exports overwrite pending ones.      |          | write cycle of each export's     | assertion against a push into a  |
+|       |                                      |          | phase U.                         | full export FIFO.                |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-4  | With ``res_tready`` low for 20       | High     | The hold registers and the skid  | ``pressure`` with random         |
+|       | cycles in the last group, the hold   |          | buffer are gated by their own    | ``res_tready``, including long   |
+|       | registers and the skid buffer        |          | load and pop, the weight slots   | low stretches at each row change |
+|       | filled, and the stall closed their   |          | by the weight strobe, and only   | and through the last row.        |
+|       | own clock gates, so they could never |          | the token path follows the token |                                  |
+|       | drain. A stall during a weight load  |          | valid.                           |                                  |
+|       | also dropped kernel words.           |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-5  | The token of an all-zero pixel must  | High     | A no-product flag (``tok_zero``) | ``patterns`` with                |
+|       | be valid so that the window shifts,  |          | makes the token add zero.        | ``alternate_5x6x12``, where each |
+|       | but the held product register then   |          |                                  | nonzero pixel is followed by an  |
+|       | added the previous product again.    |          |                                  | all-zero pixel, and the all-zero |
+|       |                                      |          |                                  | layer.                           |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-6  | A fabric reset that returned a start | High     | A four-phase start request, a    | ``core_reset`` and               |
+|       | toggle to 0 started a second layer,  |          | core that starts only on a       | ``fabric_reset``: each reset     |
+|       | a core reset restarted an aborted    |          | request that it has seen rise    | alone in mid-traffic, both       |
+|       | layer, status read idle for three to |          | after its reset, BUSY read as    | together at their minimum        |
+|       | four ``hclk`` cycles after a start,  |          | request or acknowledge or core   | lengths, and an access in the    |
+|       | and the first write after            |          | busy or core reset, and          | first cycle after each reset.    |
+|       | ``hresetn`` was dropped while the    |          | ``hresetn`` used directly as a   | ``handshake``: ``rst_n`` in each |
+|       | register file was still in reset.    |          | synchronous reset released on an | ``clk`` cycle of a start         |
+|       |                                      |          | ``hclk`` edge.                   | handshake. ``fabric_reset``:     |
+|       |                                      |          |                                  | ``hresetn`` in each ``hclk``     |
+|       |                                      |          |                                  | cycle of one. Every START is     |
+|       |                                      |          |                                  | followed by two STATUS reads and |
+|       |                                      |          |                                  | a poll.                          |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-7  | With H = W = 1 and C = 64 a group    | High     | A loaded flag per weight set,    | ``shapes`` with                  |
+|       | lasts about 12 cycles while the next |          | on which the feeder waits        | ``shape_1x1x64``. ``weights``,   |
+|       | weight set takes 128 cycles to load. |          | before a group's first token,    | which offers ``wgt_`` beats      |
+|       | A ``wgt_`` beat taken during a layer |          | and ``wgt_tready`` low while a   | during a layer.                  |
+|       | could also steal a read cycle or     |          | layer runs. At G = 12 a set      |                                  |
+|       | overwrite a kernel not yet read.     |          | loads in 48 cycles on four       |                                  |
+|       |                                      |          | weight buses, and the feeder     |                                  |
+|       |                                      |          | still waits at H = W = 1.        |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-8  | Filling the weight SRAMs inside the  | Medium   | Weights are loaded before the    | ``workload`` and ``sparse``,     |
+|       | measured window moved the dense      |          | first ``act_`` beat,             | which print the two figures      |
+|       | figure from about 255 to about 238,  |          | ``res_tready`` is held high, the | (252.3 and 99.8 at G = 12).      |
+|       | and without a stated density the     |          | sparse input has density 1/4     |                                  |
+|       | sparse figure could exceed 100% and  |          | with a fixed seed, and in the    |                                  |
+|       | bound nothing.                       |          | last row each pixel counts at    |                                  |
+|       |                                      |          | least eight cycles and the       |                                  |
+|       |                                      |          | flush's second export eight.     |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-9  | With ``act_tvalid`` high on half of  | High     | Partial load offers beats at     | The power script's partial-load  |
+|       | the cycles the feeder still stays    |          | half the rate that dense input   | run on ``partial``, which also   |
+|       | full, because one beat lasts G       |          | consumes them, so tokens reach   | prints the token duty cycle.     |
+|       | cycles, so partial load runs at      |          | the tiles on half of the cycles. |                                  |
+|       | about 100% of full load.             |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-10 | Sinks planned from 450 to 550 ps     | High     | Every sink is aimed at 480 to    | The clock insertion and skew     |
+|       | read 150 ps of skew with 5% OCV, and |          | 520 ps at SS, and the trunk runs | script on the flat layout at SS  |
+|       | the top trunk at the default clock   |          | on M6 and M7 with large buffers. | and FF.                          |
+|       | wire RC takes over 450 ps across     |          |                                  |                                  |
+|       | about 620 um.                        |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-11 | About 2,600 flops of skid buffer and | Medium   | The east end is 20 um long and   | The floorplan check of placed    |
+|       | output register need about 1,780 um² |          | full height.                     | utilization by region, and the   |
+|       | at 58%, against 1,000 um² drawn at   |          |                                  | placed layout picture.           |
+|       | the east end.                        |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-12 | The top is about 17,000 cells before | Medium   | The estimate is stated, and SRAM | The first synthesis count, and   |
+|       | hold repair, not 15,000, and five    |          | hold repair is sized from the 40 | the hold buffer count after the  |
+|       | delay cells on each of the 138       |          | ps clock window, mainly on write | first clock tree.                |
+|       | inputs of 20 SRAMs would add about   |          | data, at about 7,700 cells. The  |                                  |
+|       | 13,800 more.                         |          | first synthesis gave 21,471      |                                  |
+|       |                                      |          | cells.                           |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-13 | A tile has about 256 x G + 1,300     | Low      | The chain count follows the      | The chain check of the floorplan |
+|       | flops, so 12 chains hold about 322   |          | chosen G at no more than 300     | check in CI.                     |
+|       | flops at G = 10 and 365 at G = 12,   |          | flops a chain. At G = 12 the     |                                  |
+|       | over the limit of 320.               |          | tile has 4,447 flops in 15       |                                  |
+|       |                                      |          | chains of at most 297, and the   |                                  |
+|       |                                      |          | macro has 260 scan ports.        |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-14 | In the last group's last row both    | High     | The credit returns in the write  | ``pressure`` with ``res_tready`` |
+|       | blocks of an export go to the one    |          | cycle of phase U, and in the     | low in the last row. The RTL     |
+|       | hold register of each bank. With     |          | last group's last row in the     | assertion against a push into a  |
+|       | ``res_tready`` holding the hold      |          | write cycle of phase L. A phase  | full export FIFO.                |
+|       | register full, phase L waits while   |          | that targets the hold register   |                                  |
+|       | the credit returned at the start of  |          | starts only when the hold        |                                  |
+|       | phase U is already back at the       |          | register is sure to be free at   |                                  |
+|       | feeder, so a token sent on it can    |          | its write cycle. A slot is thus  |                                  |
+|       | push an export into a slot that is   |          | popped within two cycles of its  |                                  |
+|       | still occupied.                      |          | credit's return, and a token     |                                  |
+|       |                                      |          | sent on that credit pushes its   |                                  |
+|       |                                      |          | export at the end of the fourth  |                                  |
+|       |                                      |          | cycle after it at the earliest.  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-15 | A START pending when the core was    | High     | After its reset the core         | ``core_reset`` with a START      |
+|       | reset left the request high. The     |          | acknowledges a request that is   | written in ``rst_n`` and STARTs  |
+|       | core waited for the request to fall  |          | already high without starting a  | in the last cycles of ``rst_n``  |
+|       | before accepting another, and the    |          | layer, so the start is discarded | and just after it. ``handshake`` |
+|       | register file waited for an          |          | and BUSY returns to 0. BUSY also | with ``rst_n`` in each cycle of  |
+|       | acknowledge, so the four-phase       |          | reads 1 while the core is in     | the handshake.                   |
+|       | handshake deadlocked with BUSY stuck |          | reset, so a START written then   |                                  |
+|       | at 1.                                |          | is refused with REFUSED set      |                                  |
+|       |                                      |          | instead of left pending.         |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-16 | A fabric reset just after a START    | High     | SHAPE is not cleared by          | ``fabric_reset`` with            |
+|       | cleared SHAPE, or let a new SHAPE    |          | ``hresetn`` and cannot be        | ``hresetn`` in each ``hclk``     |
+|       | write land, while the core was about |          | written while BUSY, and a        | cycle after a START and in       |
+|       | to capture it, so a layer could run  |          | running layer finishes with BUSY | mid-layer. ``registers`` with    |
+|       | with a cleared or changing shape.    |          | held by the synchronized core    | SHAPE writes while BUSY.         |
+|       |                                      |          | busy. ``hresetn`` lasts at least |                                  |
+|       |                                      |          | 3 ``hclk`` cycles, so BUSY shows |                                  |
+|       |                                      |          | a layer started by a START just  |                                  |
+|       |                                      |          | before the reset from the first  |                                  |
+|       |                                      |          | transfer after it.               |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

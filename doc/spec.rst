@@ -1,0 +1,1263 @@
+.. ==========================================================================
+.. spec.rst : Nihal-TCE engine specification
+.. ==========================================================================
+
+=======================
+Nihal-TCE Specification
+=======================
+
+1. Design
+=========
+
+Nihal-TCE runs the upsampling layers of an image decoder. It computes a
+transposed convolution with a 4x4 kernel and stride 2 in scatter form. Every
+nonzero input activation is multiplied by the 16 taps of the kernel of each of
+16 output channels, and the products are added into a 4x4 window of sums for
+each channel. Inserted zeros are never computed and zero activations are
+skipped. Activations and weights are signed INT8, products are exact, and sums
+are INT32 two's complement without rounding or saturation, so the results are
+bit-exact to the reference model.
+
+The engine is one ASAP7 hard macro clocked at 1.0 GHz. It contains 16 instances
+of one hardened tile (``tce_tile``), the top level (``tce``) and 20 SRAMs of 256
+words by 128 bits (``fakeram_256x128``). The first placement holds about 277,000
+standard cells, taps included, before clock tree synthesis and hold repair
+(Section 16.3). The accelerator carries 24 of these engines.
+
+1.1 Layer and output frame
+--------------------------
+
+A layer computes one output tile of 16 output channels from an input tile of H
+rows, W columns and C input channels, with H and W from 1 to 15 and C from 1
+to 64. The engine produces the full scatter frame of R = 2H + 2 rows and S =
+2W + 2 columns, at most 32 by 32. With activations ``act[ci][y][x]`` and
+weights ``k[ci][co][ky][kx]`` the frame of output channel ``co`` is::
+
+    out[co][r][s] = sum of act[ci][y][x] * k[ci][co][ky][kx]
+                    over all ci, y, x, ky, kx with 2y + ky = r and 2x + kx = s
+
+summed in 32-bit two's complement. The consumer of the result stream crops the
+padding.
+
+A position receives at most two kernel rows and two kernel columns from each
+input channel, so its sum has at most 4 x 64 = 256 products of magnitude at most
+2^14. The sum stays within 2^22 in magnitude, and the 32-bit wrap of the model
+never occurs for a legal shape.
+
+1.2 Channel groups
+------------------
+
+Input channels are processed in groups of G channels (``CHANNELS_PER_GROUP``),
+and G is 12. The plan accepted G from 6 to 12 and fixed it after the first
+synthesis at the value that brings the tile nearest to 20,000 cells. The tile
+came out at 11,038 cells at G = 8 and 12,343 at G = 12 (Section 16.1), so 12,
+the largest legal value, was taken. The estimate of 20,000 cells is not met, and
+no logic is added to meet it.
+
+G is the number of weight slots in a weight set and the number of cycles that
+dense input takes per input pixel and group, 12. A layer has NG = ceil(C / G)
+groups, and group g holds Gg = min(G, C - gG) channels, input channel ci = gG +
+c for c < Gg. At C = 64 there are five groups of 12 channels and one of 4.
+
+2. Units and data flow
+======================
+
+The units of the engine are listed below with their instance names, which the
+floorplan scripts use to find them.
+
++----------------------+--------------------------------------+------------------------------------------------+
+| Unit                 | Instance (module)                    | Function                                       |
++======================+======================================+================================================+
+| Register file        | ``u_regfile`` (``tce_regfile``), on  | AHB-Lite slave with CTRL, STATUS, SHAPE and    |
+|                      | ``hclk``                             | INFO. Holds the start request.                 |
++----------------------+--------------------------------------+------------------------------------------------+
+| Core control         | ``u_control`` (``tce_core_control``) | Start handshake, shape capture, layer start    |
+|                      |                                      | and done.                                      |
++----------------------+--------------------------------------+------------------------------------------------+
+| Reset synchronizer   | ``u_reset_sync``                     | Synchronizes ``rst_n`` into the active-high    |
+|                      | (``tce_reset_sync``)                 | ``reset``.                                     |
++----------------------+--------------------------------------+------------------------------------------------+
+| Feeder               | ``u_feeder`` (``tce_feeder``),       | Takes ``act_`` beats, finds the next nonzero   |
+|                      | encoder ``u_encoder``                | activation, paces pixels by export credits and |
+|                      | (``tce_priority_encoder``)           | drives the token bus.                          |
++----------------------+--------------------------------------+------------------------------------------------+
+| Weight loader        | ``u_loader``                         | Writes kernel words from ``wgt_`` between      |
+|                      | (``tce_weight_loader``), SRAMs       | layers, reads each group's weight set from the |
+|                      | ``u_loader.g_sram[s].u_sram``, s = 0 | four SRAMs at once onto four weight buses and  |
+|                      | to 3                                 | keeps the loaded flags.                        |
++----------------------+--------------------------------------+------------------------------------------------+
+| Tile (x16)           | ``g_tile[t].u_tile`` (``tce_tile``), | One output channel: 16 multipliers, two weight |
+|                      | t = 0 to 15                          | sets of G slots, the window and two export     |
+|                      |                                      | slots.                                         |
++----------------------+--------------------------------------+------------------------------------------------+
+| Accumulator bank     | ``g_bank[t].u_bank`` (``tce_bank``), | One SRAM per tile with a four-lane INT32       |
+| (x16)                | SRAM ``u_sram``, macro ``u_macro``   | read-modify-write adder and a 128-bit hold     |
+|                      |                                      | register.                                      |
++----------------------+--------------------------------------+------------------------------------------------+
+| Sequencer            | ``u_sequencer`` (``tce_sequencer``)  | Drives the 16 banks in lockstep, advances the  |
+|                      |                                      | export slots and returns export credits.       |
++----------------------+--------------------------------------+------------------------------------------------+
+| Result stream        | ``u_result`` (``tce_result_stream``) | Four-entry skid buffer and output register     |
+|                      |                                      | driving ``res_`` at the east edge.             |
++----------------------+--------------------------------------+------------------------------------------------+
+
+Data flows from west to east. The feeder takes activation beats at the west edge
+and broadcasts at most one token per cycle to all 16 tiles. Each tile multiplies
+the token's activation by the 16 taps of its output channel, adds the products
+into its window and, at pixel and row boundaries, copies completed column pairs
+into its export slots. The bank beside each tile adds every export into its SRAM
+and, in the last group, passes completed blocks through its hold register to the
+result stream at the east edge. Kernel words enter at the west edge, are written
+into the four weight SRAMs between layers, and are sent over four weight buses
+into the tiles before each group.
+
+Tile t serves output channel t. Tiles 0 to 7 form the north row and tiles 8 to
+15 the south row, west to east in index order, so tiles t and t + 8 share a
+column.
+
+The units exchange the signals below. All are on ``clk`` and active high.
+``reset`` is the synchronized core reset (Section 9.2).
+
++---------------+----------------+------------------------------------+------------------------------------------+
+| From          | To             | Signal                             | Meaning                                  |
++===============+================+====================================+==========================================+
+| control       | feeder,        | ``layer_start``                    | One-cycle pulse when a layer is          |
+|               | loader,        |                                    | accepted.                                |
+|               | sequencer      |                                    |                                          |
++---------------+----------------+------------------------------------+------------------------------------------+
+| control       | all            | ``layer_rows[3:0]``,               | Shape, held from ``layer_start`` until   |
+|               |                | ``layer_columns[3:0]``,            | the next one.                            |
+|               |                | ``layer_channels[6:0]``            |                                          |
++---------------+----------------+------------------------------------+------------------------------------------+
+| control       | loader         | ``layer_running``                  | High from ``layer_start`` until the      |
+|               |                |                                    | layer is done.                           |
++---------------+----------------+------------------------------------+------------------------------------------+
+| feeder        | loader         | ``group_start``                    | One-cycle pulse in the cycle the first   |
+|               |                |                                    | token of a group g >= 1 is on the token  |
+|               |                |                                    | bus.                                     |
++---------------+----------------+------------------------------------+------------------------------------------+
+| loader        | feeder         | ``set_loaded[1:0]``                | Weight set s is loaded and may be used.  |
++---------------+----------------+------------------------------------+------------------------------------------+
+| sequencer     | feeder         | ``credit_return``                  | One-cycle pulse, one export credit.      |
++---------------+----------------+------------------------------------+------------------------------------------+
+| tiles         | sequencer      | ``exp_valid``                      | Equal in all tiles. The sequencer uses   |
+|               |                |                                    | their AND.                               |
++---------------+----------------+------------------------------------+------------------------------------------+
+| sequencer     | tiles          | ``exp_advance``                    | One wire, broadcast.                     |
++---------------+----------------+------------------------------------+------------------------------------------+
+| result stream | control        | ``layer_done``                     | One-cycle pulse after the ``res_tlast``  |
+|               |                |                                    | beat is accepted.                        |
++---------------+----------------+------------------------------------+------------------------------------------+
+
+3. Activation stream and feeder
+===============================
+
+3.1 Order and packing
+---------------------
+
+Activations arrive ordered by group, then row, then column, then channel within
+the group, and are packed eight to a 64-bit beat. The exact layout and the beat
+count are given in the Nihal-TCE Interface Specification, Section 4. At G = 12 a
+pixel of a full group covers one and a half beats, so pixels straddle beat
+boundaries, and a pixel that starts at the last byte of a beat reaches into the
+third beat. The feeder therefore holds three beats.
+
+3.2 Nonzero search
+------------------
+
+The feeder keeps the three beats in a ring, with a mask of the nonzero
+activations not yet sent for each. The first two beats form the search window of
+16 activations. A position is a candidate when it belongs to the current pixel,
+is nonzero and is still unsent. The 16 candidate flags form a matrix of four
+rows by four columns, and a two-level row and column priority encoder with
+look-ahead inhibits selects the first candidate, as described by Ray and Smith,
+"Design of an Iterative Pattern Recognition Processor", Section 3 (Encoder). The
+row level selects the first row with any flag set and inhibits the rows after
+it. The selected row's four flags are gated into the column level, which selects
+the first column. The selected activation is sent as a token, and its mask bit
+is cleared in the same cycle, as the encoded mark is erased in the reference
+before the next search.
+
+The third beat shows whether the current pixel has nonzero activations beyond
+the window. A pixel is finished when its last candidate is sent and no nonzero
+of it remains in view, and the feeder then moves to the next pixel. A beat
+leaves the ring once it holds no unsent nonzero of the current pixel and no
+activation of a later one. The feeder sends at most one token per cycle.
+
+3.3 Tokens
+----------
+
+A token is registered at the feeder and broadcast to all tiles on the token bus
+below.
+
++---------------+--------+------------------------------------------------------------------------+
+| Signal        | Width  | Meaning                                                                |
++===============+========+========================================================================+
+| ``tok_valid`` | 1      | Token present. Its inverse is the engine's global stall.               |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_act``   | 8      | Signed activation.                                                     |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_slot``  | 4      | Channel within the group, c = 0 to G - 1.                              |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_set``   | 1      | Weight set, g mod 2.                                                   |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_start`` | 1      | First token of the layer. The window is cleared and nothing is         |
+|               |        | exported.                                                              |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_row``   | 1      | First token of a row of any group, except the layer's first. Both      |
+|               |        | column pairs are exported and the window is cleared.                   |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_pixel`` | 1      | First token of a pixel that is not a row's first. Column pair 0 is     |
+|               |        | exported and the window shifts left by two columns.                    |
++---------------+--------+------------------------------------------------------------------------+
+| ``tok_zero``  | 1      | No product. The token adds zero.                                       |
++---------------+--------+------------------------------------------------------------------------+
+
+The flags follow these rules:
+
+- ``tok_start``, ``tok_row`` and ``tok_pixel`` are mutually exclusive, and
+  exactly one of them is set on the first token of every pixel.
+- A pixel whose activations in the group are all zero sends exactly one token,
+  with ``tok_zero`` set and its first-token flag as usual, because the window
+  must still shift. ``tok_act`` and ``tok_slot`` are not used when ``tok_zero``
+  is set.
+- After the last pixel of the last group the feeder sends one flush token with
+  ``tok_row`` and ``tok_zero`` set, which exports the last row's two remaining
+  column pairs. The layer's tokens then end.
+- The first token of group g is issued only when weight set g mod 2 is marked
+  loaded (Section 6.3), and a first token is issued only when the feeder holds
+  enough export credits (Section 5.1).
+
+As an example, take H = 1, W = 2 and C = 8, a single group, with pixel (0, 0)
+holding 5 in channel 1 and -3 in channel 7, and pixel (0, 1) all zero. The
+feeder sends the four tokens below.
+
++-------+---------+----------+-------------+----------------------------------------------------------+
+| Token | tok_act | tok_slot | Flags       | Effect in the tile                                       |
++=======+=========+==========+=============+==========================================================+
+| 1     | 5       | 1        | start       | Window cleared, products of channel 1 added, nothing     |
+|       |         |          |             | exported.                                                |
++-------+---------+----------+-------------+----------------------------------------------------------+
+| 2     | -3      | 7        | none        | Products of channel 7 added.                             |
++-------+---------+----------+-------------+----------------------------------------------------------+
+| 3     | unused  | unused   | pixel, zero | Column pair 0 (output columns 0 and 1) exported, window  |
+|       |         |          |             | shifted, zero added.                                     |
++-------+---------+----------+-------------+----------------------------------------------------------+
+| 4     | unused  | unused   | row, zero   | Flush. Both column pairs (output columns 2 to 5)         |
+|       |         |          |             | exported, window cleared.                                |
++-------+---------+----------+-------------+----------------------------------------------------------+
+
+4. Tile
+=======
+
+A tile serves one output channel. It contains 16 multipliers, two weight sets of
+G slots of 16 taps, the 4x4 INT32 window and two export slots. The 16 instances
+are identical, with no parameter override and no tile number. A tile's output
+channel is set only by the weight strobe and weight bus that the top connects to
+it. The tile registers ``reset`` once before use.
+
+4.1 Pipeline
+------------
+
+A token present on the bus in cycle t passes the registers below.
+
++-------+----------------------------------+----------+------------------------------------------------------+
+| Stage | Register                         | Loads at | Clock gate and rule                                  |
+|       |                                  | end of   |                                                      |
++=======+==================================+==========+======================================================+
+| 1     | Input register: ``in_valid``,    | t        | Ungated. ``in_valid`` follows ``tok_valid`` and is   |
+|       | ``in_act``, the flags and the    |          | cleared by reset. The other fields load only when    |
+|       | weight select ``in_select``      |          | ``tok_valid`` is set, which isolates the multiplier  |
+|       |                                  |          | operands. ``in_select`` is one-hot over the 2G slots |
+|       |                                  |          | of both sets, decoded from ``tok_set`` and           |
+|       |                                  |          | ``tok_slot`` ahead of the register and kept in two   |
+|       |                                  |          | copies.                                              |
++-------+----------------------------------+----------+------------------------------------------------------+
+| 2     | Product register ``prod``: 16    | t + 1    | Gated, keyed to ``in_valid``. Loads only when        |
+|       | signed 16-bit products of        |          | ``in_valid`` is set and ``in_zero`` is clear. The    |
+|       | ``in_act`` and the taps of the   |          | flags and a valid bit (``mul_valid``, ``mul_start``, |
+|       | selected kernel word, tap (ky,   |          | ``mul_row``, ``mul_pixel``, ``mul_zero``) move along |
+|       | kx) in element 4ky + kx          |          | ungated.                                             |
++-------+----------------------------------+----------+------------------------------------------------------+
+| 3     | Window ``win[r][c]``, r = ky,    | t + 2    | Gated, keyed to ``mul_valid``. Exports are pushed    |
+|       | c = kx, INT32                    |          | into the slots at the same edge.                     |
++-------+----------------------------------+----------+------------------------------------------------------+
+| 4     | Export slots, a FIFO of two      | t + 2    | Each entry gated by its own load.                    |
+|       | entries of 256 bits              |          |                                                      |
++-------+----------------------------------+----------+------------------------------------------------------+
+
+4.2 Window update
+-----------------
+
+At the window edge every element is updated from a base value and its product::
+
+    base[r][c] = 0                                  if mul_start or mul_row
+               = (c < 2) ? win[r][c + 2] : 0        if mul_pixel
+               = win[r][c]                          otherwise
+    win[r][c] <= base[r][c] + (mul_zero ? 0 : sign_extend(prod[4r + c]))
+
+The accumulate, including the shift select, is fixed at one cycle. At the same
+edge a row token pushes column pair 0 (window columns 0 and 1) and then column
+pair 1 (columns 2 and 3), a pixel token pushes column pair 0, and the start
+token pushes nothing. While pixel (y, x) is added, window row r holds output
+row 2y + r and window column c output column 2x + c. A pixel token therefore
+exports block column bx = x - 1 of input row y, and a row token exports block
+columns W - 1 and W of the previous row. Window rows 0 and 1 form the upper
+block of a pair (block row y) and rows 2 and 3 the lower block (block row y +
+1).
+
+4.3 Export slots
+----------------
+
+An export slot entry holds the upper block and the lower block of one column
+pair, each a bank word of four INT32 lanes. Lane k (bits 32k + 31 to 32k) of a
+block is position (k / 2, k mod 2) within it. With (r, c0) the block's first
+position, lane 0 is (r, c0), lane 1 (r, c0 + 1), lane 2 (r + 1, c0) and lane 3
+(r + 1, c0 + 1).
+
+``exp_valid`` is a flop that is set while the head entry is occupied.
+``exp_data`` is the upper block of the head entry while the half pointer is 0
+and the lower block while it is 1. The read position is held one-hot over the
+four blocks of the two entries, and each 32-bit lane of ``exp_data`` has its own
+copy of it, so no select bit drives more than 32 multiplexer bits on the way to
+the bank. When ``exp_advance`` is high in a cycle, the half pointer goes from 0
+to 1, or from 1 to 0 with the head entry popped, at the end of that cycle. A
+push and a pop at the same edge are allowed. A push into a full FIFO is a design
+error that an assertion in the RTL reports, and Section 5.2 shows why it cannot
+occur.
+
+4.4 Weight slots
+----------------
+
+The tile holds two weight sets of G slots. A slot holds one kernel word of 128
+bits and has its own clock gate. ``wbus_we``, ``wbus_set`` and ``wbus_slot`` are
+registered ungated at the end of cycle t. In cycle t + 1 the decoded slot's gate
+is enabled, and the slot captures ``wbus_data`` at the end of t + 1. The
+multipliers read the selected word through an AND-OR of the 2G = 24 words. Each
+copy of ``in_select`` drives one 64-bit half of it, which keeps the select's
+fanout out of the multiply cycle.
+
+4.5 Clock gating and operand isolation
+--------------------------------------
+
+Every clock gate is a ``tce_clock_gate`` (``ICGx1_ASAP7_75t_L``) with
+``scan_en`` on its test enable. The gated registers of the tile and their
+enables are listed below.
+
++------------------------+--------------------------+----------------------------------------------------+
+| Register               | Enable                   | Reason                                             |
++========================+==========================+====================================================+
+| Product register       | ``in_valid``             | The enable comes from a flop of the tile's ungated |
+|                        |                          | input stage, so it meets the gate setup although   |
+|                        |                          | the gated branch starts earlier than the flops.    |
++------------------------+--------------------------+----------------------------------------------------+
+| Window                 | ``mul_valid``            | As for the product register.                       |
++------------------------+--------------------------+----------------------------------------------------+
+| Each weight slot       | Registered weight strobe | Never keyed to the token valid, so a weight load   |
+|                        | for that slot            | goes on while the token path is stalled.           |
++------------------------+--------------------------+----------------------------------------------------+
+| Each export slot entry | Its own load             | Holds while the entry waits for the bank.          |
++------------------------+--------------------------+----------------------------------------------------+
+
+The input register and the product register hold their values when no token is
+valid, so the multipliers and adders see no new operands in skipped and stalled
+cycles.
+
+5. Export credits and back-pressure
+===================================
+
+Each tile holds only two pending exports, and a row token fills both at once.
+Exports are therefore paced before they are made rather than stopped after the
+fact. The tiles run in lockstep on one token bus, so one pair of credits at the
+feeder paces all of them.
+
+5.1 Credits
+-----------
+
+- The feeder holds two credits when a layer starts.
+- A token with ``tok_row`` needs two credits and one with ``tok_pixel`` needs
+  one. All others need none. The feeder issues a first token only when it holds
+  enough credits, and spends them when it issues it.
+- The sequencer returns one credit per export as a registered one-cycle pulse on
+  ``credit_return``. The pulse comes in the write cycle of the export's phase U,
+  together with ``exp_advance``. In the last group's last row it comes in the
+  write cycle of phase L instead (Section 7.3).
+- The feeder adds a returned credit to its count at the end of the cycle in
+  which the pulse is high, so it can spend it in the next cycle at the earliest.
+
+5.2 Why a slot is free when an export arrives
+---------------------------------------------
+
+Counting each export as one credit, the credits held by the feeder, the exports
+paid for but not yet pushed and the occupied slot entries whose credit has not
+returned never add up to more than two. A credit returns only while its export
+is being written into the bank, so it is enough that the entry is popped before
+any export paid for with the returned credit is pushed. The table below follows
+a credit returned in cycle t0, the write cycle of phase U, as the RTL runs it.
+
++----------+--------------------------------------------+--------------------------------------------+
+| Cycle    | Sequencer and banks                        | Feeder and tiles                           |
++==========+============================================+============================================+
+| t0       | Phase U write, ``exp_advance`` and         | The credit is counted at the end of the    |
+|          | ``credit_return`` high. The half pointer   | cycle.                                     |
+|          | goes to 1 at the end.                      |                                            |
++----------+--------------------------------------------+--------------------------------------------+
+| t0 + 1   | Phase L read.                              | Earliest first token on that credit,       |
+|          |                                            | loaded into the feeder's token register.   |
++----------+--------------------------------------------+--------------------------------------------+
+| t0 + 2   | Phase L write, ``exp_advance``. The head   | Token on the bus, loaded into the tile     |
+|          | entry is popped at the end.                | input register.                            |
++----------+--------------------------------------------+--------------------------------------------+
+| t0 + 3   | Earliest read of the next export's phase   | Product register loads.                    |
+|          | U.                                         |                                            |
++----------+--------------------------------------------+--------------------------------------------+
+| t0 + 4   |                                            | Window stage. The export is pushed at the  |
+|          |                                            | end.                                       |
++----------+--------------------------------------------+--------------------------------------------+
+
+The entry is popped at the end of t0 + 2, and the earliest push paid for by the
+returned credit comes at the end of t0 + 4, the fifth clock edge after the
+pulse, a margin of two cycles. Phase L of an export that writes back follows
+phase U at once. In the last group's last row phase L goes to the hold register
+and may wait for it, so there the credit returns in phase L's write cycle and
+the entry is popped at the end of that same cycle. A slot is thus popped within
+two cycles of its credit's return in every row. The credit is tied to a write
+cycle because phase U may read its word before the export has arrived (Section
+7.3), and the write cycle is the first in which the export is certain to be in
+the slot.
+
+5.3 Back-pressure
+-----------------
+
+Back-pressure from ``res_tready`` reaches the feeder through the same credits.
+While ``res_tready`` is low, the output register and the skid buffer fill, the
+sequencer runs out of skid-buffer credits, the hold registers stop draining and
+no phase that targets a hold register can start. Exports of the last group then
+stop, no export credits return, and the feeder stops at the next pixel that
+needs a credit. Results stream only in the last group, so earlier groups never
+see back-pressure.
+
+The tile pipeline itself has no stall. The feeder's token valid is the global
+stall, inverted, and through each tile's registered ``in_valid`` it is the
+enable of every token-path clock gate. The last token that the feeder sends
+reaches the input register one edge later, the product register after two and
+the window after three, so every tile stops within three cycles of the feeder,
+one cycle inside the four that the requirement allows. These tokens only add
+into the window or push an export that a credit has already paid for, so nothing
+is lost and no slot overflows. The hold registers and the skid buffer are
+clocked by their own load and pop, not by the token valid, so they drain as soon
+as ``res_tready`` returns.
+
+6. Weights
+==========
+
+6.1 Kernel words
+----------------
+
+A kernel word holds the 4x4 kernel of one input channel ci and one output
+channel co as 16 signed bytes. Word k = 16ci + co, so the largest layer uses 64
+x 16 = 1,024 words. The tap layout, and the rule by which beats of the weight
+stream select words, are given in the Nihal-TCE Interface Specification, Section
+5.
+
+6.2 SRAM layout
+---------------
+
+Word k is stored in weight SRAM k mod 4 at address k / 4. SRAM s
+(``u_loader.g_sram[s].u_sram``) therefore holds the output channels with co mod
+4 = s, at address 4ci + co / 4, and the 16 words of one input channel lie at the
+same four addresses of the four SRAMs. The write pointer wraps at 1,024. The
+SRAMs are written only while no layer runs, because ``wgt_tready`` is low while
+the core control is in RUN and during the core reset. A beat accepted up to the
+cycle of ``layer_start`` is written before the layer's first weight read.
+
+6.3 Weight sets and loaded flags
+--------------------------------
+
+Each tile holds two weight sets, and group g uses set g mod 2. The loader
+reads a group's 16 x Gg words from all four SRAMs at once, in 4 x Gg cycles,
+48 at G = 12. In read cycle j of the load every SRAM reads address 4ci + (j
+mod 4), with ci = gG + j / 4, and SRAM s delivers the word of output channel
+co = 4(j mod 4) + s, which goes on weight bus s to tile co. The set is marked
+loaded from the cycle its last word is on the bus.
+
+- At layer start both sets are marked not loaded, and the loader loads group 0
+  and then group 1 if NG > 1. The first read is two cycles after
+  ``layer_start``, so set 0 is loaded from cycle 4 x G0 + 3 after it.
+- When the feeder issues the first token of group g >= 1 (``group_start``), set
+  (g + 1) mod 2 is marked not loaded and the loader loads group g + 1, if it
+  exists, into it.
+- That load's first strobe is on the bus four cycles after ``group_start`` and
+  its slot is written at the end of the fifth. Every token of group g - 1 has
+  passed the multiply stage by the end of the ``group_start`` cycle, so the old
+  set is no longer read.
+- The feeder issues the first token of group g only when set g mod 2 is marked
+  loaded. With H = W = 1 and C = 64 a group lasts about 12 cycles while a load
+  takes 48, and the feeder waits.
+- A core reset clears both loaded flags. The weight SRAM contents survive it.
+
+The first design read one word per cycle onto a single bus, 16 x Gg cycles per
+group, 192 at G = 12. The load of the first group lies inside the measured
+window of the dense figure (Section 8), which then read 249.8
+multiply-accumulates per cycle, under the bound of 250. With four buses it reads
+252.3.
+
+6.4 Weight buses
+----------------
+
+The weight buses below are registered in the top. ``wbus_set`` and ``wbus_slot``
+go to all tiles, ``wbus_we`` is one wire per tile, and tile t takes data bus t
+mod 4 on its ``wbus_data`` port, which is the same in every tile.
+
++------------------+-------------+--------+----------------------------------------------------------+
+| Signal           | Width       | Cycle  | Meaning                                                  |
++==================+=============+========+==========================================================+
+| ``wbus_we[t]``   | 1 per tile  | t      | Write strobe for tile t. In read cycle j the loader      |
+|                  |             |        | strobes tiles 4(j mod 4) to 4(j mod 4) + 3.              |
++------------------+-------------+--------+----------------------------------------------------------+
+| ``wbus_set``     | 1           | t      | Weight set, 0 or 1.                                      |
++------------------+-------------+--------+----------------------------------------------------------+
+| ``wbus_slot``    | 4           | t      | Slot c, 0 to G - 1.                                      |
++------------------+-------------+--------+----------------------------------------------------------+
+| ``wbus_data[s]`` | 4 x 128     | t + 1  | The word read from SRAM s, one cycle after its strobe.   |
++------------------+-------------+--------+----------------------------------------------------------+
+
+7. Banks and result stream
+==========================
+
+7.1 Bank words
+--------------
+
+Each tile has one bank in the spine, a 256 x 128 SRAM behind ``tce_sram`` with a
+four-lane INT32 adder and a 128-bit hold register. A word holds one 2x2 block of
+output positions. Block (by, bx) covers rows 2by and 2by + 1 and columns 2bx and
+2bx + 1, its lane k is position (2by + k / 2, 2bx + k mod 2), and its address is
+16by + bx. A bank thus holds the 16 x 16 blocks of a 32 x 32 frame.
+
+7.2 Export order
+----------------
+
+Exports leave the tiles in a fixed order, for g in 0 to NG - 1, y in 0 to H - 1
+and bx in 0 to W, each carrying upper block (y, bx) and lower block (y + 1, bx).
+The sequencer counts exports and needs no tag from the tiles. All tiles export
+the same block at the same time, and the sequencer drives the 16 banks in
+lockstep from the AND of their ``exp_valid`` outputs.
+
+7.3 Read-modify-write schedule
+------------------------------
+
+Each export is handled in two phases, U for the upper block and L for the lower
+block. A phase is a read cycle and a write cycle of the same word, with the
+adder between the SRAM read data and the write data, so an export takes four
+cycles. This is the bank rate. ``exp_advance`` goes to every tile in each
+phase's write cycle. The sum is the export block plus the word read, or the
+export block alone where the block is touched for the first time. It is written
+back, or loaded into the hold register instead when the block is complete. A
+first-touch phase does not read the SRAM, and a phase that ends in the hold
+register does not write it. The rules for each phase are given below.
+
++--------+--------------+------------------------------------+----------------------------+
+| Phase  | Block        | First touch (read data not added)  | To hold register           |
++========+==============+====================================+============================+
+| U      | (y, bx)      | g = 0 and y = 0                    | g = NG - 1                 |
++--------+--------------+------------------------------------+----------------------------+
+| L      | (y + 1, bx)  | g = 0                              | g = NG - 1 and y = H - 1   |
++--------+--------------+------------------------------------+----------------------------+
+
+Block row y receives its first contribution as the lower block of row y - 1 and
+its last as the upper block of row y, which gives these rules. Block row H is
+only ever a lower block and is complete after row H - 1 of the last group.
+
+Phase L follows phase U at once, unless it targets the hold register and must
+wait for it. A phase that targets the hold register starts only when the hold
+register is sure to be free at its write cycle, that is, when its remaining
+lanes will by then have left into skid-buffer entries for which the sequencer
+holds credits.
+
+The tile shows only whether its head entry is full, and the head may still be
+the export being finished, so phase U may read its word before the next export
+has arrived. The read is repeated each cycle where it costs no SRAM access (a
+first touch) or where a row change is due (bx = W - 1). Elsewhere the sequencer
+waits with the SRAM idle and reads once ``exp_valid`` is high. The write cycle
+follows only when ``exp_valid`` is high.
+
+7.4 Hold register
+-----------------
+
+The hold register of each bank is gated by its own load. It sends its four lanes
+to the result stream one per cycle, lane 0 first, whenever the skid buffer has
+room. Each bank keeps its own copy of the lane count, so the lane select is a
+local flop. One result beat is lane k of all 16 banks, channel co from bank co.
+In the last group one block per export goes to the hold register, except in the
+last row, where both blocks do and each export takes eight cycles, one per
+result beat.
+
+7.5 Result stream
+-----------------
+
+At the east end a four-entry skid buffer and the output register drive the
+``res_`` ports. The sequencer holds one credit for each free skid-buffer entry,
+returned by a registered pulse when an entry leaves. Results leave in the order
+in which blocks complete. For y in 0 to H - 1 and bx in 0 to W, block (y, bx) is
+followed, when y = H - 1, by block (H, bx), and the lanes of a block leave in
+order 0 to 3. The exact order, ``res_tlast`` and the beat count are given in the
+Nihal-TCE Interface Specification, Section 6. The layer is done, and the core
+control goes from RUN to ACK, when the ``res_tlast`` beat is accepted.
+
+8. Throughput
+=============
+
+Dense input takes G = 12 cycles per input pixel and group, 256
+multiply-accumulates per cycle. Sparse input takes one cycle per nonzero
+activation, but a pixel takes at least four cycles, the bank rate, and a row's
+second export four more. In the last group's last row each export takes eight
+cycles, one per result beat. The testbench prints two figures, which the
+specification bounds as follows.
+
++----------------------------------+------------------------+--------------------------+----------+---------------+
+| Figure                           | Run                    | Definition               | Bound    | Measured      |
++==================================+========================+==========================+==========+===============+
+| ``FIGURE macs_per_cycle``        | ``workload``: H = W =  | 256 x nonzero            | At least | 252.3 (14,612 |
+|                                  | 15, C = 64, every      | activations over the     | 250      | cycles)       |
+|                                  | activation nonzero     | cycles from the first    |          |               |
+|                                  |                        | accepted ``act_`` beat   |          |               |
+|                                  |                        | to the last ``res_``     |          |               |
+|                                  |                        | beat.                    |          |               |
++----------------------------------+------------------------+--------------------------+----------+---------------+
+| ``FIGURE sparse_efficiency_pct`` | ``sparse``: H = W =    | 100 x planned cycles     | At least | 99.8 (6,101   |
+|                                  | 15, C = 64, each       | over the cycles measured | 95       | planned,      |
+|                                  | activation nonzero     | as above.                |          | 6,111         |
+|                                  | with probability 1/4,  |                          |          | measured)     |
+|                                  | fixed seed             |                          |          |               |
++----------------------------------+------------------------+--------------------------+----------+---------------+
+
+In both runs the weights are in the SRAMs before the first ``act_`` beat and
+``res_tready`` is held high. The first group's weight-set load lies inside the
+measured window. The planned cycles come from the reference model. For every
+group and row they add the larger of each pixel's nonzero count and 4, and 4 for
+the row's second export. In the last group's last row each pixel counts the
+larger of its nonzero count and 8, and the flush's second export counts 8.
+Section 16.11 accounts for the dense figure.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The engine has two clocks, whose periods and uncertainties are listed below.
+
++----------+--------+---------+--------------+--------------+----------------------------------------------+
+| Clock    | Mode   | Period  | Setup        | Hold         | Use                                          |
+|          |        |         | uncertainty  | uncertainty  |                                              |
++==========+========+=========+==============+==============+==============================================+
+| ``clk``  | func   | 1.0 ns  | 30 ps        | 10 ps        | Core: feeder, loader, tiles, banks, result   |
+|          |        |         |              |              | stream.                                      |
++----------+--------+---------+--------------+--------------+----------------------------------------------+
+| ``clk``  | shift  | 10 ns   | 30 ps        | 10 ps        | Scan shift.                                  |
++----------+--------+---------+--------------+--------------+----------------------------------------------+
+| ``hclk`` | func   | 2.5 ns  | 75 ps        | 10 ps        | Register file. Asynchronous to ``clk``.      |
++----------+--------+---------+--------------+--------------+----------------------------------------------+
+| ``hclk`` | shift  | 10 ns   | 75 ps        | 10 ps        | Scan shift.                                  |
++----------+--------+---------+--------------+--------------+----------------------------------------------+
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5%
+on-chip variation early and late on cells and nets, and 10% on the SRAMs, whose
+timing view is typical only.
+
+9.2 Resets
+----------
+
+Logic uses synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset, and only control state is reset.
+
+- ``rst_n``, the core reset, is active low and asynchronous. ``u_reset_sync``
+  synchronizes it with two flops at the west edge and registers it once more
+  into the active-high ``reset``, which rises 3 ``clk`` edges after ``rst_n``
+  falls and falls 3 edges after it rises, or 4 when ``rst_n`` changes too close
+  to an edge to be sampled.
+- The feeder, the loader, the sequencer and the core control use ``reset``
+  directly. The tiles, the banks and the result stream register it once more
+  before use, because they sit up to 550 um from the synchronizer.
+- ``reset`` also crosses into ``hclk`` through a two-flop synchronizer
+  (``core_reset_h``), which holds BUSY at 1 while the core is in reset (Section
+  9.4).
+- ``hresetn``, the fabric reset, is asserted asynchronously and released on an
+  ``hclk`` edge by the system. The register file uses it directly as its
+  synchronous reset, with the AHB-Lite budget.
+- The synchronizers (``tce_sync``) are never reset. They keep sampling during
+  either reset, so they hold the other domain's current value in the first cycle
+  after it.
+
+What each reset clears and keeps, its minimum length, the cycles at which the
+stream ports stop and resume, and the outcome of an access right after it are
+given in the Nihal-TCE Interface Specification, Section 8.
+
+9.3 Modes
+---------
+
+The engine is timed in the two modes below.
+
++-----------+----------+--------------------------------+----------------------------------------------------+
+| Mode      | scan_en  | Clocks                         | Use                                                |
++===========+==========+================================+====================================================+
+| ``func``  | 0        | ``clk`` 1.0 GHz, ``hclk`` 400  | Operation. Scan capture cycles run with            |
+|           |          | MHz                            | ``scan_en`` at 0 and are covered by this mode.     |
++-----------+----------+--------------------------------+----------------------------------------------------+
+| ``shift`` | 1        | Both at 100 MHz                | Scan shift. Every clock gate is open through its   |
+|           |          |                                | test enable.                                       |
++-----------+----------+--------------------------------+----------------------------------------------------+
+
+9.4 Start handshake
+-------------------
+
+A start is a four-phase request and acknowledge between ``hclk`` and ``clk``
+that spans the whole layer. ``req_h`` is an ``hclk`` flop in the register file,
+reset by ``hresetn``. ``ack_c`` and ``busy_c`` are ``clk`` flops in the core
+control, reset by the core reset. Each crosses through a two-flop synchronizer
+(``tce_sync``) to ``req_c``, ``ack_h`` and ``busy_h``. The shape crosses as held
+data, sampled in the core when the core accepts a request. The core control has
+the states IDLE, RUN and ACK and a flag ``armed``, and moves as listed below.
+
++---------+--------------------------------+--------------------------------------------------------------+
+| State   | Condition                      | Next state and action                                        |
++=========+================================+==============================================================+
+| any     | core reset                     | IDLE, ``armed`` = 0, ``ack_c`` = 0, ``busy_c`` = 0.          |
++---------+--------------------------------+--------------------------------------------------------------+
+| IDLE    | ``req_c`` = 0                  | IDLE, ``armed`` = 1.                                         |
++---------+--------------------------------+--------------------------------------------------------------+
+| IDLE    | ``req_c`` = 1 and ``armed``    | Capture the shape, pulse ``layer_start``, RUN with           |
+|         |                                | ``busy_c`` = 1.                                              |
++---------+--------------------------------+--------------------------------------------------------------+
+| IDLE    | ``req_c`` = 1 and not          | ACK with ``ack_c`` = 1, without running a layer. The request |
+|         | ``armed``                      | is discarded.                                                |
++---------+--------------------------------+--------------------------------------------------------------+
+| RUN     | ``layer_done``                 | ACK, ``busy_c`` = 0, ``ack_c`` = 1.                          |
++---------+--------------------------------+--------------------------------------------------------------+
+| ACK     | ``req_c`` = 0                  | IDLE, ``ack_c`` = 0, ``armed`` = 1.                          |
++---------+--------------------------------+--------------------------------------------------------------+
+
+In the register file an accepted START sets ``req_h``, and ``req_h`` is cleared
+when ``ack_h`` and ``req_h`` are both set, or by ``hresetn``. BUSY reads
+``req_h`` or ``ack_h`` or ``busy_h`` or ``core_reset_h``. It is set from the
+transfer after the START, so a poll that follows a start never reads idle too
+early. It falls only after the acknowledge has been withdrawn and the core has
+left reset, so a START accepted while BUSY is 0 finds the core in IDLE and
+armed.
+
+BUSY reads 1 while the core is held in reset and for up to three ``hclk`` edges
+after the internal reset ends, so a START or a SHAPE write in that time is
+refused and sets REFUSED. No port accepts a transfer while the logic behind it
+is in reset. A request that was already high before BUSY showed the reset,
+because a layer was running, a START was pending or a START completed in the
+first cycles of the reset, is caught by ``armed`` instead. The core acknowledges
+it without starting a layer once it leaves reset, so the start is discarded
+without REFUSED and BUSY returns to 0 (Nihal-TCE Design Review, DR-15). SHAPE is
+not cleared by ``hresetn`` and cannot be written while BUSY, so the core always
+captures a stable shape, and a layer that is running when ``hresetn`` comes
+finishes with BUSY held by ``busy_h`` (DR-16).
+
+The crossing paths in both directions are bounded by a maximum delay of one
+``clk`` period (1,000 ps) and carry no hold check. The shape is written at least
+one ``hclk`` cycle before the START and sampled at least two ``clk`` cycles
+after ``req_h`` rises, so it is stable when captured.
+
+10. Floorplan
+=============
+
+The outline is 650.808 x 291.330 um, 2.23:1, with the long axis west to east. A
+spine from west to east holds the banks, the sequencer and the top's bus
+repeaters, and the tiles sit in two rows of eight on either side of it. The
+floorplan script computes every position from the tile and SRAM views, so the
+outline follows the tile's size. The figures here are those of the placed top,
+which used a tile view of 56.214 x 83.43 um. The tile as last synthesized
+measures 56.052 x 83.16 um (Section 16.2), which shortens the die to about 649.5
+x 290.8 um at the next floorplan. The regions are listed below.
+
++------------+------------------------------+------------------+------------------------------------------------+
+| Region     | Content                      | Size             | Placement                                      |
++============+==============================+==================+================================================+
+| West end   | Pins, register file, feeder, | 101.056 um wide, | Weight SRAMs upright in the spine band as two  |
+|            | weight loader, core control, | full height      | facing pairs, SRAMs 0 and 2 in MY and 1 and 3  |
+|            | reset synchronizer, four     |                  | in R0, each pair's pin edges facing a 16 um    |
+|            | weight SRAMs                 |                  | gap for the loader logic. SRAM 3 stands back   |
+|            |                              |                  | to back with bank 0.                           |
++------------+------------------------------+------------------+------------------------------------------------+
+| Spine      | 16 banks with their          | 529.712 um by    | In tile column t the bank of tile t in MY at   |
+|            | read-modify-write logic and  | 100.15 um        | the column's west end and the bank of tile t + |
+|            | hold registers, sequencer at |                  | 8 in R0 at its east end, pin edges facing the  |
+|            | mid-length, bus repeaters    |                  | logic between them.                            |
++------------+------------------------------+------------------+------------------------------------------------+
+| North row  | Tiles 0 to 7                 | Eight tiles of   | Orientation R0, pin edge facing south to the   |
+|            |                              | 56.214 x 83.43   | spine.                                         |
+|            |                              | um               |                                                |
++------------+------------------------------+------------------+------------------------------------------------+
+| South row  | Tiles 8 to 15                | Eight tiles of   | Orientation MX, pin edge facing north to the   |
+|            |                              | 56.214 x 83.43   | spine.                                         |
+|            |                              | um               |                                                |
++------------+------------------------------+------------------+------------------------------------------------+
+| East end   | Skid buffer and ``res_``     | 20.04 um wide,   | Against the east edge.                         |
+|            | output register              | full height      |                                                |
++------------+------------------------------+------------------+------------------------------------------------+
+
+The outline is built up from the stacks below, each rounded up to whole sites
+(0.054 um) and rows (0.27 um).
+
++----------------+------------------------------------------------------------------------+------------+
+| Direction      | Stack                                                                  | Total      |
++================+========================================================================+============+
+| South to north | 2.16 um edge margin, 83.43 um south tile row, 10 um channel, 100.15 um | 291.33 um  |
+|                | spine, 10 um channel, 83.43 um north tile row, 2.16 um edge margin     |            |
++----------------+------------------------------------------------------------------------+------------+
+| West to east   | 101.056 um west end (2.16 um margin, four SRAMs of 16.72 um, two 16 um | 650.808 um |
+|                | gaps), eight tile columns of 66.214 um (56.214 um tile and 10 um       |            |
+|                | channel, the first and last half channel inside the spine), 20.04 um   |            |
+|                | east end                                                               |            |
++----------------+------------------------------------------------------------------------+------------+
+
+Channels between tiles and between the tile rows and the spine are 10 um, within
+the limit of 12 um. The edge margin keeps the tile rows off the north and south
+edges, because the pin placer finds no pin slot on an edge that a macro touches.
+The SRAM pins lie on the SRAM's west edge on M4 in R0, and MY moves them to its
+east edge. No standard-cell rows lie under the tiles or west of SRAM 0. During
+global placement the west-end units, the result stream and the sequencer are
+held in regions at the two ends and over the backs of the middle banks, and the
+regions are then removed for port buffering and repair. The token and weight bus
+registers are left free, so that they settle along the spine.
+
+The floorplan departs from the plan's draft of about 600 by 290 um in two
+places. The west end is 101 um wide instead of 80 um, because the four weight
+SRAMs side by side take 66.9 um before any room for their pins, and each facing
+pair needs a gap for the loader logic between its pins. The channels are 10 um
+instead of 6.5 um and 6 um. Together these lengthen the die by 51 um while its
+height stays near 291 um, which gives 2.23:1 instead of about 2:1.
+
+The pins are placed on the edges below. Each west interface sits next to the
+unit it feeds, and ``clk`` sits on the spine's centre line, between two M6
+straps, so that the clock trunk starts on the spine axis.
+
++-----------+----------------------------------------------------------------+--------+--------+
+| Edge      | Ports                                                          | Pins   | Layer  |
++===========+================================================================+========+========+
+| West      | ``act_`` north of the spine, ``wgt_`` along it, ``ahb_`` and   | 329    | M6     |
+|           | ``hresetn`` below it, then ``rst_n``, ``scan_en``,             |        |        |
+|           | ``scan_in[19:0]`` and ``scan_out[19:0]``, with ``clk`` and     |        |        |
+|           | ``hclk``                                                       |        |        |
++-----------+----------------------------------------------------------------+--------+--------+
+| East      | ``res_``, over the whole edge                                  | 515    | M6     |
++-----------+----------------------------------------------------------------+--------+--------+
+| North     | ``scan_in`` and ``scan_out`` of tiles 0 to 7, indices 20 to    | 240    | M7     |
+|           | 139, over their tiles                                          |        |        |
++-----------+----------------------------------------------------------------+--------+--------+
+| South     | ``scan_in`` and ``scan_out`` of tiles 8 to 15, indices 140 to  | 240    | M7     |
+|           | 259, under their tiles                                         |        |        |
++-----------+----------------------------------------------------------------+--------+--------+
+| Top face  | ``VDD``, ``VSS``                                               | straps | M9     |
++-----------+----------------------------------------------------------------+--------+--------+
+
+11. Power grid
+==============
+
+The grid follows the layer split of the macro. Tiles route on M1 to M5 and carry
+their own grid up to M5. The top routes signals on M2 to M7 and joins the tiles'
+M5 straps from M6. M8 and M9 carry power only. The straps of each rail pair are
+listed below.
+
++---------+-------------+----------------------+----------------------------------------------------------+
+| Layer   | Direction   | Width and pitch      | Use                                                      |
++=========+=============+======================+==========================================================+
+| M1, M2  | horizontal  | 0.018 um rails       | Standard-cell rails in tiles and top.                    |
++---------+-------------+----------------------+----------------------------------------------------------+
+| M5      | vertical    | 0.12 um at 5.4 um    | Tile straps, the tile's top grid layer and its supply    |
+|         |             |                      | pins. Top straps of the same size over the spine and     |
+|         |             |                      | ends, which also connect the SRAMs' M4 supply bars.      |
++---------+-------------+----------------------+----------------------------------------------------------+
+| M6      | horizontal  | 0.288 um at 5.4 um   | Top straps over the whole macro, joined to the tiles' M5 |
+|         |             |                      | straps.                                                  |
++---------+-------------+----------------------+----------------------------------------------------------+
+| M7      | vertical    | 0.544 um at 10.8 um  | Top straps over the whole macro.                         |
++---------+-------------+----------------------+----------------------------------------------------------+
+| M8, M9  | horizontal, | 1.6 um at 10 um      | Top power only. The M9 straps are the macro's supply     |
+|         | vertical    |                      | pins.                                                    |
++---------+-------------+----------------------+----------------------------------------------------------+
+
+The supply enters at feed points on the M9 straps, on a 50 um grid for each
+rail, which stands in for the chip's bump grid. The VDD points stand at (25 +
+50i, 25 + 50j) um and the VSS points half a pitch away at (50 + 50i, 50 + 50j)
+um, each on the nearest strap of its rail, which gives 78 VDD and 65 VSS feed
+points on the placed outline. The static IR-drop limit of 3% per rail is shared
+out, because the drops of the two levels add, as 1% inside the tile (7 mV at 0.7
+V) and 2% at the top (14 mV). Each SRAM is assumed to draw 5 mW, 100 mW for all
+20, and the standard-cell power comes from the workload's activity. The drop
+itself is to be measured on the routed layout.
+
+12. Scan
+========
+
+Every flop is a scan flop from the floorplan on, and every flop is on a scan
+chain. The limit is 320 flops per chain in tiles and top alike. The tiles keep
+their chains to 300 as a margin, and the top's core-clock flops are shared
+evenly over its 19 core-clock chains. The chains are sized as below.
+
++----------------+----------+----------------+--------------------+
+| Level          | Flops    | Chains         | Flops per chain    |
++================+==========+================+====================+
+| Tile           | 4,447    | 15             | at most 297        |
++----------------+----------+----------------+--------------------+
+| Top, ``clk``   | 5,804    | 19             | at most 306        |
++----------------+----------+----------------+--------------------+
+| Top, ``hclk``  | 30       | 1 (index 19)   | 30                 |
++----------------+----------+----------------+--------------------+
+
+A tile's chain count follows G as ceil(flops / 300), 15 at G = 12.
+``TILE_SCAN_CHAINS`` and the macro's scan width, 20 + 16 x
+``TILE_SCAN_CHAINS`` = 260, follow it. The top's flop count is that of its
+synthesis (5,817) with the 17 reset registers of the banks and the result
+stream added since.
+
+- Chains do not cross clocks. The register file's ``hclk`` flops and their
+  synchronizers form chain 19.
+- No chain ends on the first stage of a synchronizer, so no scan output is
+  driven by a stage that can be metastable in func mode.
+- ASAP7 scan flops have only a QN output, so every flop inverts the scan data
+  and a chain of odd length returns the complement of what was shifted in. The
+  scan shift simulation expects this.
+- In shift every clock gate is open through ``scan_en`` on its test enable.
+  ``scan_en`` is distributed by a buffer tree.
+- Chains are stitched by location after global placement, in each tile and in
+  the top. The RTL ties the scan outputs low until then. Each tile's chains
+  start and end at pins on its outer edge, north in R0, which MX turns south in
+  the south row, so they reach the macro's north and south edges across the 2.16
+  um margin. Chain i of tile t is ``scan_in[20 + 15t + i]`` and ``scan_out[20 +
+  15t + i]``. The top's chains are indices 0 to 19 on the west edge, and each of
+  its core-clock chains runs out and back through a strip of the die, so both
+  its ends face the west edge.
+
+13. Clock tree
+==============
+
+The clock insertion delay is at most 595 ps from the ``clk`` pin to every flop
+and SRAM, with skew within 100 ps over the whole macro, so that the chip can
+balance the engine against its neighbours and the tensor buffer. The tree is
+planned as follows.
+
+- Every sink is aimed at 480 to 520 ps at SS. Section 16.9 shows why the window
+  is 40 ps.
+- Each tile has its own tree of about 200 ps from its clock pin, clock gates
+  included. The top tree reaches the tile clock pins at about 300 ps and the
+  top's own flops and SRAMs at about 500 ps.
+- The top trunk runs on M6 and M7 with large buffers. Across about 620 um it
+  takes about 240 ps there, against more than 450 ps at the default clock wire
+  RC.
+- The SRAM clock pins are balanced as ordinary sinks of the register tree, not
+  on a separate macro tree.
+- The registers on port paths lie in the same window, within 5% of the period
+  (50 ps) of the mean arrival.
+- The clock slew at register clock pins is at most 60 ps at the typical corner.
+- The ``hclk`` tree serves only the register file and its synchronizers and
+  stays within the same insertion and skew limits.
+
+14. Power
+=========
+
+The RTL carries fine-grained clock gating and operand isolation (Section 4.5),
+so that skipped and stalled cycles cost little. The two ratios below are
+measured at TT on standard cells, from the testbench's activity. The SRAMs are
+excluded, so the figures are estimates.
+
++---------------+----------------+----------------------------------------------------------+----------------+
+| Load          | Limit          | Definition                                               | Testbench run  |
++===============+================+==========================================================+================+
+| Full load     | reference      | The dense workload, H = W = 15, C = 64, with every       | ``workload``   |
+|               |                | activation nonzero, ``act_`` offered on every cycle and  |                |
+|               |                | ``res_tready`` high, so the engine never waits for       |                |
+|               |                | input.                                                   |                |
++---------------+----------------+----------------------------------------------------------+----------------+
+| Partial load  | at most 65% of | ``act_`` beats offered at half the rate that dense input | ``partial``    |
+|               | full load      | consumes them, so tokens reach the tiles on half of the  |                |
+|               |                | cycles.                                                  |                |
++---------------+----------------+----------------------------------------------------------+----------------+
+| Idle          | at most 15% of | Both clocks running, resets released, no stream or bus   | ``idle``       |
+|               | full load      | transfer offered.                                        |                |
++---------------+----------------+----------------------------------------------------------+----------------+
+
+Offering beats on half of the cycles at the full rate would not give partial
+load. One beat lasts G cycles, so the feeder would stay full and the engine
+would run at full load. The ``partial`` run prints its token duty cycle, which
+reads 50%, with the partial-load figure.
+
+15. Vt mix
+==========
+
+SLVT cells are at most 32% of the cells at each level, and LVT is unrestricted.
+Synthesis prefers LVT and may use SLVT and RVT, and timing repair may add SLVT.
+The clock gates and the flops are LVT. The share is counted on the routed
+netlist. The first synthesized tile had 11.6% SLVT and its first placement
+15.8%.
+
+16. Sizes and margins
+=====================
+
+The sizes below come from the synthesis and placement runs at G = 12 and from
+the Liberty and LEF views of the ASAP7 kit. A scan flop (``SDFHx1_ASAP7_75t_L``)
+takes 0.365 um². Figures that rest on the SRAM's typical-only model, and all
+cell counts before hold repair, are estimates.
+
+16.1 Channels per group and tile size
+-------------------------------------
+
+The tile was synthesized at SS at three legal group sizes. The counts are given
+below, with the last synthesis of the tile as it now stands.
+
++------+----------+---------+-------------+------------------------------------------+
+| G    | Cells    | Flops   | Area (um²)  | Netlist                                  |
++======+==========+=========+=============+==========================================+
+| 8    | 11,038   | 3,364   | 1,837.9     | Sizing run                               |
++------+----------+---------+-------------+------------------------------------------+
+| 10   | 11,377   | 3,876   | 2,005.0     | Sizing run                               |
++------+----------+---------+-------------+------------------------------------------+
+| 12   | 12,343   | 4,388   | 2,221.4     | First tile RTL at G = 12                 |
++------+----------+---------+-------------+------------------------------------------+
+| 12   | 12,194   | 4,447   | 2,201.8     | With the registered weight select and    |
+|      |          |         |             | the per-lane read positions              |
++------+----------+---------+-------------+------------------------------------------+
+
+The count stays far below the planned 20,000 cells at every legal size, because
+the ASAP7 mapping uses full adders and wide AND-OR cells and the flops are over
+a third of the cells. The flops follow 256 x G + 1,316 in the sizing runs. The
+registered one-hot weight select (2 x 24 bits in place of 5) and the four copies
+of the read position (16 bits), both added after the first placement to close
+timing, bring them to 256 x G + 1,375. Placed, with 902 taps and the repair
+buffers, the tile has about 14,100 cells.
+
+16.2 Tile outline
+-----------------
+
+The tile floorplan takes the synthesized cell area, each flop counted as its
+scan twin, at 58% utilization and an aspect of 1.5 (height over width). For the
+G = 12 sizing netlist the cells take 2,541.3 um², so the core is 4,381.6 um².
+Its width is sqrt(4,381.6 / 1.5) = 54.05 um, rounded up to 54.054 um of whole
+sites, and its height 301 rows of 0.27 um, 81.27 um. A margin of 1.08 um on each
+side gives the outline of 56.214 x 83.43 um with which the top was placed. The
+current netlist takes 2,526.0 um², which gives 53.892 x 81.0 um of core and an
+outline of 56.052 x 83.16 um, 57.9% utilized.
+
+16.3 Top size and hold repair
+-----------------------------
+
+The top's own logic is 21,471 cells after synthesis, 5,817 of them flops (2,096
+in the banks, 2,052 in the skid buffer, 524 in the output register and its
+control, 702 in the loader, 347 in the feeder and the rest in control). This is
+over the plan's 17,000, and the excess is mostly inverters (5,159 of them),
+because the ASAP7 flops have only a QN output. Placed, the top has 37,313 cells,
+about 15,900 of them buffers, most of them repeaters on the spine, and 14,220
+taps besides. Both counts are estimates that the plan allows.
+
+SRAM hold repair is sized from the 40 ps clock window of Section 16.9. A
+write-data input that follows a short path needs about three delay cells. The
+bank inputs are fed from the export slots through the adder's low bits (16 x 128
+inputs), and the weight SRAM inputs from the loader's registers (4 x 128
+inputs), about 7,700 delay cells in all. Address and enables come about 300 um
+from the sequencer and need few. The hold buffer count is to be taken after the
+first clock tree of the top.
+
+The macro thus has 16 x 14,075 + 37,313 + 14,220 = about 277,000 placed cells
+before clock tree synthesis and hold repair, against the estimate of about
+335,000 in the requirements, and about 285,000 with the estimated hold repair.
+
+16.4 Spine and tile columns
+---------------------------
+
+The SRAM is 16.72 um wide and 84 um high. A tile column is 66.214 um, the tile
+and a 10 um channel. The bank of the north tile stands at the column's west end
+in MY and the bank of the south tile at its east end in R0, each 5 um outside
+the tile's edge, so the banks of neighbouring columns stand back to back under
+the channel between their tiles. Between the two pin edges of a column 32.77 um
+is left for the read-modify-write logic of both banks, under the middle of the
+tile. The spine is 100.15 um high, the 84 um SRAMs centred with about 8.1 um of
+rows above and below them for the bus repeaters, the sequencer's address and
+enable wires and the tile pin access. Placed, the spine's rows are 10.5% filled
+(3,690 um² of cells in 35,080 um² of rows) and the west end's 1.5%.
+
+16.5 East end
+-------------
+
+The skid buffer and the output register hold 4 x 513 + 524 = 2,576 flops. The
+east end is 20.04 um wide and full height, and its rows (5,660 um²) hold 1,084
+um² of placed cells, 19.2%.
+
+16.6 Pin counts
+---------------
+
+The tile's pins are on M5 and are spread evenly over the tracks left free by its
+straps, as counted below.
+
++--------------------------+------------------------------------------------------------+--------+
+| Tile edge (R0)           | Ports, west to east                                        | Pins   |
++==========================+============================================================+========+
+| South, facing the spine  | Token bus (18), weight bus (134), ``clk``, ``reset``,      | 285    |
+|                          | ``scan_en``, ``exp_advance``, ``exp_valid``, ``exp_data``  |        |
+|                          | (128)                                                      |        |
++--------------------------+------------------------------------------------------------+--------+
+| North, outer             | ``scan_in`` (15), ``scan_out`` (15)                        | 30     |
++--------------------------+------------------------------------------------------------+--------+
+
+At the macro the 515 east pins spread over the 291 um east edge on M6, and the
+329 west pins over the west edge next to their units. Each tile's 30 scan pins
+stand on the macro edge over or under it, on M7.
+
+16.7 Timing budget
+------------------
+
+The paths of the pipeline are budgeted below at SS, 0.63 V, 100 C, with scan
+flops, clock gates, 5% OCV and 30 ps of setup uncertainty. Between two flops,
+1,000 ps less 30 ps of uncertainty and 90 ps of clock window with OCV (Section
+16.9) leaves 880 ps for clock to output (about 100 ps for ``SDFHx1``), logic,
+wire and setup (about 40 ps). A port path has its budget outside instead,
+counted from the mean clock arrival, against which a register's clock is at most
+46 ps late or 44 ps early. Buffered wire on M6 and M7 is taken at about 0.4 ps
+per um, from the trunk figure in Section 13. Every figure in the table is an
+estimate in ps.
+
++--------------------------+------------------+--------------------------------------------+----------+
+| Path                     | Available        | Use                                        | Margin   |
++==========================+==================+============================================+==========+
+| ``act_`` pins to feeder  | 1,000 - 450 -    | Input buffer and wire 40, setup 40         | 395      |
+| input register           | 30 - 44 = 476    |                                            |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| ``wgt_`` pins to loader  | 1,000 - 400 -    | Input buffer and wire 40, setup 40         | 445      |
+| input register           | 30 - 44 = 526    |                                            |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| ``act_tready`` to its    | 1,000 - 450 -    | Clock to output 100, output buffer and     | 330      |
+| pin                      | 30 - 46 = 474    | wire 40                                    |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| ``wgt_tready`` to its    | 1,000 - 400 -    | Clock to output 100, output buffer and     | 380      |
+| pin                      | 30 - 46 = 524    | wire 40                                    |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Feeder encoder and mask  | 880              | Clock to output 100, encoder over 16 bits  | 380      |
+| update                   |                  | and mask clear 300, token select 60, setup |          |
+|                          |                  | 40                                         |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Feeder token to tile     | 880              | Split at the tile pins by the budgets of   | see 16.8 |
+| input register           |                  | Section 16.8                               |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Weight select and 8x8    | 880              | Clock to output 100, select fanout 80, 2G  | 160      |
+| multiply                 |                  | to 1 AND-OR 100, signed multiplier 400,    |          |
+|                          |                  | setup 40                                   |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Shift select and 32-bit  | 880              | Clock to output 100, flag fanout 60, shift | 380      |
+| accumulate               |                  | select 50, 32-bit add 250, setup 40        |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| SRAM read data to bank   | 880              | SRAM clock to output 218 plus 10% derate   | 215      |
+| adder to SRAM write data |                  | 240, 32-bit add 250, first-touch select    |          |
+|                          |                  | 50, hold delay cells 75, SRAM setup 50     |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Export slot to bank      | 880              | Clock to output 100, block select 40, wire | 285      |
+| adder to SRAM write data |                  | 30, add 250, select 50, delay cells 75,    |          |
+|                          |                  | SRAM setup 50                              |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Bank hold register to    | 880              | Clock to output 100, up to 480 um of wire  | 490      |
+| ``res_`` output register |                  | 190, skid select 60, setup 40              |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| ``res_`` output register | 1,000 - 550 -    | Clock to output 100, output buffer and     | 235      |
+| to pins                  | 30 - 46 = 374    | wire 40                                    |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| ``res_tready`` to output | 1,000 - 550 -    | Input buffer and wire 40, control 80, gate | 155      |
+| register gate            | 30 - 44 = 376    | setup 40, gated clock early 60             |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Token valid to tile      | 880              | Clock to output 100, fanout 60, gate setup | 580      |
+| clock gate enables       |                  | 40, gated clock early 100                  |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| Credit return, sequencer | 880              | Clock to output 100, 300 um of wire 120,   | 540      |
+| to feeder                |                  | credit count 80, setup 40                  |          |
++--------------------------+------------------+--------------------------------------------+----------+
+| AHB-Lite pins to         | 2,500 - 1,250 -  | Decode and register write 300              | 830      |
+| register file            | 75 - 44 = 1,131  |                                            |          |
++--------------------------+------------------+--------------------------------------------+----------+
+
+At the first tile placement the weight select and multiply and the export
+multiplexer were the paths short of time. The weight select was then decoded
+ahead of the input register and the read position copied per lane (Section 4),
+after which the placed tile meets the clock at SS on estimated wires, while the
+sign-off forecast of the same placement is still a few tens of ps short. The
+SRAM read-modify-write figure rests on the SRAM's typical-only model.
+
+16.8 Tile port budgets
+----------------------
+
+The tile is timed alone against port budgets that count, like the macro's, from
+the mean clock arrival at the registers of both levels. The top's share of a
+path is its launching flop (60 ps clock to output at SS), repeated wire on M6
+and M7 at about 0.45 ps per um and, for a broadcast, 60 ps for the branches to
+16 tiles, all with the 5% late derate. The tile keeps the period less the budget
+and the 30 ps of setup uncertainty. The budgets are listed below in ps.
+
++------------------+------------------------+------------------------+----------------+----------+
+| Ports            | Top side               | Top needs              | Budget         | Tile     |
+|                  |                        |                        |                | keeps    |
++==================+========================+========================+================+==========+
+| ``tok_*``,       | Feeder and loader      | (60 + 550 x 0.45 + 60) | 550 input, 100 | 420      |
+| ``wbus_*``       | registers, up to 550   | x 1.05 = 386           | minimum        |          |
+|                  | um                     |                        |                |          |
++------------------+------------------------+------------------------+----------------+----------+
+| ``exp_advance``  | Sequencer at           | (60 + 300 x 0.45 + 60) | 400 input, 50  | 570      |
+|                  | mid-spine, 300 um      | x 1.05 = 268           | minimum        |          |
++------------------+------------------------+------------------------+----------------+----------+
+| ``reset``        | Reset synchronizer at  | 386, as for the token  | 400 input, 50  | 570      |
+|                  | the west end, up to    | bus                    | minimum        |          |
+|                  | 550 um                 |                        |                |          |
++------------------+------------------------+------------------------+----------------+----------+
+| ``exp_data``     | Bank adder under the   | Due at the adder with  | 780 output     | 190      |
+|                  | tile                   | the SRAM read data     |                |          |
++------------------+------------------------+------------------------+----------------+----------+
+| ``exp_valid``    | Sequencer, 300 um, AND | about 650              | 700 output     | 270      |
+|                  | of 16                  |                        |                |          |
++------------------+------------------------+------------------------+----------------+----------+
+| ``scan_in``,     | Chip test ports        |                        | 30% of the     |          |
+| ``scan_out``     |                        |                        | period         |          |
++------------------+------------------------+------------------------+----------------+----------+
+
+``exp_data`` meets the SRAM read data at the bank adder. The read data arrives
+at 240 ps (218 ps clock to output plus 10%), so ``exp_data`` must be there no
+later. After 20 ps of wire that leaves 220 ps from the mean clock arrival to the
+tile pin, an output budget of 1,000 - 220 = 780 ps, of which the tile keeps 190
+ps after the uncertainty. The minimum input delays are the shortest launch from
+the top at FF, a flop and the shortest repeated wire. The outputs carry no hold
+requirement of the tile's own, since the bank path's hold is repaired in the
+top.
+
+16.9 Clock window
+-----------------
+
+Sinks aimed at 480 to 520 ps at SS become, with 5% OCV, 456 ps early and 546 ps
+late. The worst skew between two sinks is then 546 - 456 = 90 ps, within the
+limit of 100 ps, and the longest insertion is 546 ps, 49 ps inside the limit of
+595 ps. A window of 450 to 550 ps would read 577.5 - 427.5 = 150 ps (DR-10 in
+the Nihal-TCE Design Review). At the hold check the SRAM's 50 ps hold and 10 ps
+of hold uncertainty, together with this window, exceed the clock to output and
+wire of a short path into an SRAM, which is why the write-data inputs need about
+three delay cells (Section 16.3).
+
+16.10 Credit timing margin
+--------------------------
+
+Section 5.2 gives two cycles between the latest pop of a slot entry and the
+earliest push paid for by its returned credit. The margin rests on the feeder
+counting the credit pulse before spending it and on the token passing the
+feeder's token register and the tile's input, product and window registers. The
+tiles stop within three cycles of the feeder, one inside the four that the
+requirement allows.
+
+16.11 Dense throughput
+----------------------
+
+At G = 12, H = W = 15 and C = 64 the dense run has six groups, five of 12
+channels and one of 4, and 225 x 64 = 14,400 tokens, one per cycle. The
+``workload`` run measures 14,612 cycles from the first accepted ``act_`` beat to
+the last ``res_`` beat, 256 x 14,400 / 14,612 = 252.3 multiply-accumulates per
+cycle against the bound of 250. The 212 cycles over 14,400 are mostly the load
+of the first weight set (48 cycles), the last group, whose 4-cycle pixels match
+the bank rate and leave no room for a row's second export (about 4 cycles a
+row), and the last row's eight-cycle exports (about 68 cycles). The rest is
+pipeline fill and drain. With a single weight bus the first load took 192
+cycles, and the run measured 249.8.
