@@ -151,9 +151,10 @@ module tce_regfile
     end
   end
 
-  // Shape keeps its value through the fabric reset
+  // Shape keeps its value through the fabric reset, and takes no write on
+  // an edge where that reset is asserted
   always_ff @(posedge hclk) begin
-    if (write_shape & ~busy) begin
+    if (hresetn & write_shape & ~busy) begin
       shape_rows     <= ahb_hwdata[3:0];
       shape_columns  <= ahb_hwdata[11:8];
       shape_channels <= ahb_hwdata[22:16];
