@@ -26,7 +26,7 @@
   "more_resets": [
     {"port": "hresetn", "active": "low", "sync": true}
   ],
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "tce_tile"],
   "bench": {
     "top": "tce_tb",
     "files": ["tb/tce_tb.sv"],

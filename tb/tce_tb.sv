@@ -26,7 +26,13 @@ module tce_tb;
   localparam real         DRIVE_DELAY    = 0.2;      // of a period; inputs change this late so that no simulator races them with the flops
   localparam int          STALL_LIMIT    = 2000;
   localparam int          CORE_RESET     = 8;
-  localparam int          FABRIC_RESET   = 2;
+  localparam int          FABRIC_RESET   = 3;
+
+  // Core reset latencies in clk edges, and BUSY's tail in hclk cycles
+  localparam int          READY_RESET_EDGE  = 4;
+  localparam int          RESULT_RESET_EDGE = 5;
+  localparam int          CORE_RESET_END    = 3;
+  localparam int          BUSY_RESET_HCLK   = 3;
 
   // Offer modes of the input streams and res_tready
   localparam int OFFER_FULL   = 0;
@@ -282,7 +288,9 @@ module tce_tb;
   endfunction
 
   // Results queued before rst_n fell belong to the aborted layer
-  int aborted_results = 0;
+  bit     aborting = 1'b0;
+  int     aborted_results = 0;
+  longint results_discarded = 0;
 
   function automatic void drop_aborted_results();
     repeat (aborted_results) begin
@@ -290,6 +298,7 @@ module tce_tb;
       void'(expected_tag.pop_front());
     end
     aborted_results = 0;
+    aborting = 1'b0;
     layer_running = 1'b0;
     layer_beat = 0;
     ready_low = 0;
@@ -341,10 +350,7 @@ module tce_tb;
       #(clk_period * DRIVE_DELAY);
       cycle++;
       if (since_core_reset < 1000000) since_core_reset++;
-      if (!core_ready && rst_n && since_core_reset > core_reset_length + 3) core_ready = 1'b1;
-
-      // results of the aborted layer end with the internal reset
-      if (since_core_reset == 5) drop_aborted_results();
+      if (!core_ready && rst_n && since_core_reset > core_reset_length + CORE_RESET_END) core_ready = 1'b1;
 
       // act_ handshake
       if (act_fire) begin
@@ -377,10 +383,14 @@ module tce_tb;
         results_received++;
         if (expected_queue.size() == 0) begin
           fail("res_ beat with no result expected");
+        end else if (aborted_results > 0) begin
+          void'(expected_queue.pop_front());
+          void'(expected_tag.pop_front());
+          aborted_results--;
+          results_discarded++;
         end else begin
           expected = expected_queue.pop_front();
           tag = expected_tag.pop_front();
-          if (aborted_results > 0) aborted_results--;
           position = position_of(tag & 12'hFFF, layer_rows, layer_columns);
           if (seen_data !== expected[511:0]) begin
             channel = 0;
@@ -403,6 +413,9 @@ module tce_tb;
           end
         end
       end
+
+      // beats up to the result stream's reset belong to the aborted layer
+      if (aborting && since_core_reset >= RESULT_RESET_EDGE) drop_aborted_results();
 
       // no progress while work is pending
       if (!stream_work_pending() || !core_ready) progress_cycle = cycle;
@@ -465,6 +478,7 @@ module tce_tb;
         core_ready = 1'b0;
         if (core_reset_flush) flush_inputs();
         aborted_results = expected_queue.size();
+        aborting = 1'b1;
       end
 
       // sample what the design sees at the next edge
@@ -475,10 +489,13 @@ module tce_tb;
       seen_last = res_tlast;
 
       // ready and valid are low while the internal reset is asserted
-      if (since_core_reset >= 5 && since_core_reset <= core_reset_length + 3) begin
-        if (act_tready !== 1'b0 || wgt_tready !== 1'b0 || res_tvalid !== 1'b0)
-          fail($sformatf("act_tready %b wgt_tready %b res_tvalid %b in core reset (edge %0d of the reset)",
-                         act_tready, wgt_tready, res_tvalid, since_core_reset));
+      if (since_core_reset >= READY_RESET_EDGE && since_core_reset <= core_reset_length + CORE_RESET_END
+          && (act_tready !== 1'b0 || wgt_tready !== 1'b0))
+        fail($sformatf("act_tready %b wgt_tready %b in core reset (edge %0d of the reset)",
+                       act_tready, wgt_tready, since_core_reset));
+      if (since_core_reset >= RESULT_RESET_EDGE && since_core_reset <= core_reset_length + CORE_RESET_END) begin
+        if (res_tvalid !== 1'b0)
+          fail($sformatf("res_tvalid %b in core reset (edge %0d of the reset)", res_tvalid, since_core_reset));
         held = 1'b0;
       end
 
@@ -780,15 +797,12 @@ module tce_tb;
   endtask
 
   // START, with two STATUS reads in the cycles right after it
-  int start_number = 0;
-
   task automatic start_layer();
     int write;
     int first;
     int second;
     queue_results();
     write  = ahb_submit(1'b1, CTRL, 32'h1);
-    start_number = write;
     first  = ahb_submit(1'b0, STATUS, '0);
     second = ahb_submit(1'b0, STATUS, '0);
     ahb_wait(write);
@@ -874,24 +888,77 @@ module tce_tb;
     end
   endtask
 
-  // A START that completes in rst_n is discarded, one 6 or more clk cycles after
-  // its rise is run, and neither sets REFUSED.
-  task automatic check_start_after_core_reset();
+  // clk cycles from the rise of rst_n after which BUSY no longer shows the core reset
+  function automatic longint busy_reset_cycles();
+    return CORE_RESET_END + longint'($ceil(BUSY_RESET_HCLK * HCLK_PERIOD / clk_period));
+  endfunction
+
+  // STATUS, START and STATUS back to back near the end of rst_n. A START that
+  // completes after the rise is refused while BUSY shows the core reset and
+  // run otherwise. Once the internal reset has ended BUSY can only fall, so a
+  // read of 0 from then on means the START right behind it must run.
+  int     starts_refused = 0;
+  int     starts_refused_after_rise = 0;
+  longint latest_refused = -1;
+  longint earliest_run = 1000;
+
+  task automatic start_near_core_reset();
+    longint      accepted;
+    longint      received;
     longint      after;
+    longint      read_after;
+    int          prior;
+    int          write;
+    int          check;
+    bit          in_reset;
+    bit          idle_before;
+    bit          refused;
     logic [31:0] status;
-    after = ahb_done_cycle[start_number % 256] - core_release_cycle;
-    if (ahb_done_in_core_reset[start_number % 256] && last_start_ran)
-      fail("a START completed while rst_n was low ran a layer");
-    if (!ahb_done_in_core_reset[start_number % 256] && after >= 7 && !last_start_ran)
-      fail($sformatf("a START completed %0d clk cycles after rst_n rose was discarded", after));
+
+    accepted = act_accepted;
+    received = results_received;
+    queue_results();
+    prior  = ahb_submit(1'b0, STATUS, '0);
+    write  = ahb_submit(1'b1, CTRL, 32'h1);
+    check  = ahb_submit(1'b0, STATUS, '0);
+    ahb_wait(check);
+    act_allowed += case_beats;
+    if (ahb_error[write % 256] || ahb_dropped[write % 256]) fail("START write did not complete with OKAY");
+    in_reset    = ahb_done_in_core_reset[write % 256];
+    after       = ahb_done_cycle[write % 256] - core_release_cycle;
+    read_after  = ahb_done_cycle[prior % 256] - core_release_cycle;
+    idle_before = !ahb_done_in_core_reset[prior % 256] && read_after > CORE_RESET_END
+                  && ahb_read_data[prior % 256][0] === 1'b0;
+
+    wait (core_ready);
+    settle_start(accepted, received, 100);
     read_register(STATUS, status);
-    if (status !== 32'h0) begin
-      if (ahb_done_in_core_reset[start_number % 256])
-        fail($sformatf("STATUS reads 0x%08x after a START that completed while rst_n was low", status));
-      else
-        fail($sformatf("STATUS reads 0x%08x after a START that completed %0d clk cycles after rst_n rose", status, after));
+    refused = status[1] === 1'b1;
+    if (status[0] !== 1'b0) fail($sformatf("STATUS reads 0x%08x once BUSY had fallen", status));
+
+    if (in_reset) begin
+      if (last_start_ran) fail("a START completed while rst_n was low ran a layer");
+    end else begin
+      if (refused && last_start_ran)
+        fail($sformatf("a START completed %0d clk cycles after rst_n rose set REFUSED and ran a layer", after));
+      if (!refused && !last_start_ran)
+        fail($sformatf("a START completed %0d clk cycles after rst_n rose was discarded without REFUSED", after));
+      if (idle_before && !last_start_ran)
+        fail($sformatf("a START completed %0d clk cycles after rst_n rose, right after STATUS read 0x%08x, did not run",
+                       after, ahb_read_data[prior % 256]));
+      if (after >= busy_reset_cycles() && !last_start_ran)
+        fail($sformatf("a START completed %0d clk cycles after rst_n rose did not run", after));
+    end
+    if (last_start_ran && ahb_read_data[check % 256][0] !== 1'b1)
+      fail($sformatf("STATUS right after a START that ran reads 0x%08x", ahb_read_data[check % 256]));
+
+    if (refused) begin
+      starts_refused++;
+      if (!in_reset) starts_refused_after_rise++;
+      if (!in_reset && after > latest_refused) latest_refused = after;
       write_register(STATUS, 32'h2);
     end
+    if (last_start_ran && !in_reset && after < earliest_run) earliest_run = after;
   endtask
 
   // Stalls of res_tready at each row change and through the last row
@@ -1245,13 +1312,31 @@ module tce_tb;
     run_case("shape_2x2x20");
   endtask
 
+  // Polls STATUS after rst_n with no request pending. REFUSED stays clear, and
+  // BUSY must read 0 once the core reset can no longer show.
+  longint busy_clear_after = 0;
+
+  task automatic wait_busy_after_core_reset();
+    logic [31:0] status;
+    longint      after;
+    int          number;
+    do begin
+      number = ahb_submit(1'b0, STATUS, '0);
+      ahb_wait(number);
+      status = ahb_read_data[number % 256];
+      after = ahb_done_cycle[number % 256] - core_release_cycle;
+      if (status[1] !== 1'b0 || (status[0] !== 1'b0 && after >= busy_reset_cycles()))
+        fail($sformatf("STATUS reads 0x%08x %0d clk cycles after rst_n rose", status, after));
+    end while (status[0] === 1'b1 && after < 1000);
+    busy_clear_after = after;
+  endtask
+
   // ---------------------------------------------------------------------------
   // rst_n alone
   // ---------------------------------------------------------------------------
   task automatic test_core_reset();
     longint accepted;
     longint received;
-    logic [31:0] data;
 
     // mid-traffic: results streaming under back-pressure
     load_case("shape_3x6x64");
@@ -1303,48 +1388,59 @@ module tce_tb;
     load_case("shape_3x6x64");
     load_weights();
 
-    // START while rst_n is low is discarded
+    // STATUS, SHAPE and START while the core is held in reset
     load_case("shape_2x2x8");
     write_register(SHAPE, shape_word(case_rows, case_columns, case_channels));
     hold_in_reset = 1'b0;
     core_reset_flush = 1'b1;
-    core_reset_request = 40;
+    core_reset_request = 80;
     wait (core_reset_request == 0);
+    clocks(16);
+    expect_register(STATUS, 32'h1, "STATUS while rst_n is low");
+    write_register(SHAPE, shape_word(1, 1, 1));
+    expect_register(SHAPE, shape_word(case_rows, case_columns, case_channels), "SHAPE after a write while rst_n is low");
+    expect_register(STATUS, 32'h3, "STATUS after a SHAPE write while rst_n is low");
+    write_register(STATUS, 32'h2);
     queue_activations();
     accepted = act_accepted;
     received = results_received;
-    start_layer();
+    write_register(CTRL, 32'h1);
+    expect_register(STATUS, 32'h3, "STATUS after a START while rst_n is low");
     if (rst_n !== 1'b0) fail("bench: START did not land in rst_n");
     wait (core_ready);
     clocks(300);
-    if (act_accepted != accepted) fail("a START written in rst_n ran a layer");
-    wait_idle(1'b0, 5000);
-    settle_start(accepted, received, 0);
-    expect_register(STATUS, 32'h0, "STATUS after a START written in rst_n");
+    if (act_accepted != accepted || results_received != received) fail("a START refused in rst_n ran a layer");
+    expect_register(STATUS, 32'h2, "STATUS after a START refused in rst_n");
+    flush_inputs();
+    write_register(STATUS, 32'h2);
     run_case("shape_2x2x8");
 
     // START in the last cycles of rst_n and just after it, act_ beat offered from the first cycle
     starts_run = 0;
     starts_discarded = 0;
-    for (int delay = 0; delay < 18; delay++) begin
-      load_case("shape_1x1x1");
-      write_register(SHAPE, shape_word(case_rows, case_columns, case_channels));
-      hold_in_reset = 1'b1;
-      core_reset_flush = 1'b1;
-      core_reset_request = CORE_RESET;
-      wait (core_reset_request == 0);
-      queue_activations();
-      clocks(delay);
-      accepted = act_accepted;
-      received = results_received;
-      start_layer();
-      wait (core_ready);
-      settle_start(accepted, received, 100);
-      check_start_after_core_reset();
-      run_case("shape_1x1x1");
+    starts_refused = 0;
+    starts_refused_after_rise = 0;
+    for (int length = CORE_RESET; length <= 2 * CORE_RESET; length += CORE_RESET) begin
+      for (int delay = 0; delay < length + 16; delay++) begin
+        load_case("shape_1x1x1");
+        write_register(SHAPE, shape_word(case_rows, case_columns, case_channels));
+        hold_in_reset = 1'b1;
+        core_reset_flush = 1'b1;
+        core_reset_request = length;
+        wait (core_reset_request == 0);
+        queue_activations();
+        clocks(delay);
+        start_near_core_reset();
+        run_case("shape_1x1x1");
+      end
     end
     hold_in_reset = 1'b0;
-    $display("START around the end of rst_n: %0d layers ran, %0d starts discarded", starts_run, starts_discarded);
+    $display("START around the end of rst_n: %0d layers ran, %0d starts refused (%0d after the rise), %0d discarded",
+             starts_run, starts_refused, starts_refused_after_rise, starts_discarded - starts_refused);
+    $display("START after the rise of rst_n: refused up to %0d clk cycles after it, run from %0d",
+             latest_refused, earliest_run);
+    if (starts_run == 0 || starts_refused_after_rise == 0 || starts_refused == starts_refused_after_rise)
+      fail("bench: the STARTs around the end of rst_n missed the reset, the refusal window or the runs");
 
     // rst_n at random points of random layers, then the same layer again
     for (int i = 0; i < 6; i++) begin
@@ -1363,10 +1459,11 @@ module tce_tb;
       run_case(case_name);
     end
 
-    // a read right after rst_n
+    // reads from the end of rst_n until BUSY falls, then a layer
     core_reset();
-    read_register(STATUS, data);
-    if (data !== 32'h0) fail($sformatf("STATUS after rst_n reads 0x%08x", data));
+    wait_busy_after_core_reset();
+    $display("STATUS after rst_n: BUSY read 0 at %0d clk cycles after the rise", busy_clear_after);
+    $display("result beats of aborted layers discarded: %0d", results_discarded);
     run_case("shape_2x2x20");
   endtask
 
@@ -1452,11 +1549,12 @@ module tce_tb;
     expect_register(STATUS, 32'h0, "STATUS after both resets");
     run_case("before_6x6x16");
 
-    // both resets in an idle engine, then a start in the first cycle
+    // both resets in an idle engine, then a start as soon as BUSY reads 0
     core_reset_request = CORE_RESET;
     fabric_reset_request = FABRIC_RESET;
     wait (core_reset_request == 0 && fabric_reset_request == 0);
     wait (core_ready && hresetn === 1'b1);
+    wait_busy_after_core_reset();
     run_case("shape_2x2x8");
 
     // hresetn in each hclk cycle of a start handshake
@@ -1543,6 +1641,7 @@ module tce_tb;
     end
     $display("rst_n in a start handshake: %0d before any result, %0d during the results, %0d after them",
              early, midway, late);
+    $display("result beats of aborted layers discarded: %0d", results_discarded);
   endtask
 
   // ===========================================================================
@@ -1561,7 +1660,7 @@ module tce_tb;
     read_register(INFO, info);
     group = int'(info[3:0]);
     wait (core_ready);
-    clocks(2);
+    wait_busy_after_core_reset();
 
     case (test_name)
       "workload":     test_workload();
