@@ -178,3 +178,16 @@ sources.VSS = [
     ["M9", 650.0, 200.0],
     ["M9", 650.0, 250.0]
 ]
+
+# Faults of the plan's first draft, each caught by a run of the testbench
+[[fault]]
+patch = "tests/faults/early_credit_last_row.patch"
+fails = "bench:run/test=pressure"
+
+[[fault]]
+patch = "tests/faults/no_discard_after_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/shape_cleared_by_fabric_reset.patch"
+fails = "bench:run/test=fabric_reset"
