@@ -78,5 +78,8 @@ CI_TARGETS :=
 
 include $(sort $(wildcard flow/*/block.mk))
 
+# Own checks of the targets that sign-off does not measure
+include scripts/checks.mk
+
 ci:
 	@set -e; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target; done

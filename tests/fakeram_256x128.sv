@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram_256x128.sv : SRAM model for the checks' own simulations
+// ============================================================================
+// The kit's model ORs new data into the old word, so the checks simulate
+// this plain one. A read returns the word before the edge's write, and the
+// output holds while ce_in is low.
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
