@@ -11,7 +11,7 @@ BUILD     := build
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE help ci
+.PHONY: FORCE help ci ci-function
 
 help:
 	@echo "tile: tile-synth tile-floorplan tile-place tile-clock tile-views"
@@ -74,12 +74,27 @@ clean_log = ! grep -E '$(subst $(space),|,$(strip $(2)))' $(1) || { echo "$(1): 
 # Levels
 # ============================================================================
 # Each level's block.mk adds its CI target to CI_TARGETS.
-CI_TARGETS :=
+CI_TARGETS := ci-function
 
 include $(sort $(wildcard flow/*/block.mk))
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The sign-off command's function checks: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/tce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tce
+	signoff run signoff/tce_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tce_tile
+
+# Every CI target runs, and the last line counts them
 ci:
-	@set -e; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target; done
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
