@@ -28,6 +28,10 @@ module tce_tb;
   localparam int          CORE_RESET     = 8;
   localparam int          FABRIC_RESET   = 3;
 
+  // Throughput bounds of the specification
+  localparam real         MIN_MACS_PER_CYCLE    = 250.0;
+  localparam real         MIN_SPARSE_EFFICIENCY = 95.0;
+
   // Core reset latencies in clk edges, and BUSY's tail in hclk cycles
   localparam int          READY_RESET_EDGE  = 4;
   localparam int          RESULT_RESET_EDGE = 5;
@@ -992,6 +996,7 @@ module tce_tb;
   // ---------------------------------------------------------------------------
   task automatic test_workload();
     longint cycles;
+    real    rate;
     load_case("dense");
     ensure_weights();
     write_register(SHAPE, shape_word(case_rows, case_columns, case_channels));
@@ -1001,7 +1006,11 @@ module tce_tb;
     wait_idle();
     check_layer_complete();
     cycles = done_cycle - act_first_cycle + 1;
-    $display("FIGURE macs_per_cycle %0.3f", 256.0 * case_nonzero / cycles);
+    rate = 256.0 * case_nonzero / cycles;
+    if (rate < MIN_MACS_PER_CYCLE)
+      fail($sformatf("dense workload: %0.3f multiply-accumulates per cycle, at least %0.1f required",
+                     rate, MIN_MACS_PER_CYCLE));
+    $display("FIGURE macs_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE workload_start_ns %0.3f", act_first_time);
     $display("FIGURE workload_end_ns %0.3f", done_time);
@@ -1016,6 +1025,7 @@ module tce_tb;
   // there each pixel counts at least 8 and the flush's second export 8.
   task automatic test_sparse();
     longint cycles;
+    real    efficiency;
     load_case("sparse");
     ensure_weights();
     write_register(SHAPE, shape_word(case_rows, case_columns, case_channels));
@@ -1025,7 +1035,11 @@ module tce_tb;
     wait_idle();
     check_layer_complete();
     cycles = done_cycle - act_first_cycle + 1;
-    $display("FIGURE sparse_efficiency_pct %0.3f", 100.0 * case_planned / cycles);
+    efficiency = 100.0 * case_planned / cycles;
+    if (efficiency < MIN_SPARSE_EFFICIENCY)
+      fail($sformatf("sparse input: %0.3f %% of the planned rate (%0d planned, %0d measured), at least %0.1f %% required",
+                     efficiency, case_planned, cycles, MIN_SPARSE_EFFICIENCY));
+    $display("FIGURE sparse_efficiency_pct %0.3f", efficiency);
     $display("FIGURE sparse_cycles %0d", cycles);
     $display("FIGURE sparse_planned_cycles %0d", case_planned);
   endtask
