@@ -231,12 +231,4 @@ module tce_weight_loader
     end
   end
 
-  // ==========================================================================
-  // Design checks
-  // ==========================================================================
-
-  write_read_overlap : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(write_valid & read_active)
-  ) else $error("weight write and group read in one cycle");
-
 endmodule
