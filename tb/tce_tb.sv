@@ -271,6 +271,10 @@ module tce_tb;
   longint       core_release_cycle = 0;
   bit           core_ready = 1'b0;
 
+  // The power-up reset runs from time zero, and the handshake outputs hold
+  // whatever the flops started with until it reaches them.
+  bit           power_up = 1'b1;
+
   function automatic bit stream_work_pending();
     return act_queue.size() != 0 || wgt_queue.size() != 0 || expected_queue.size() != 0;
   endfunction
@@ -326,6 +330,8 @@ module tce_tb;
     logic [512:0] held_beat;
     logic [512:0] expected;
     bit           next_low;
+    bit           ready_defined;
+    bit           valid_defined;
     int           tag;
     int           channel;
     int           position;
@@ -349,12 +355,20 @@ module tce_tb;
     seen_last  = 1'b0;
     for (int i = 0; i <= MAX_RESULTS; i++) stall_at[i] = 0;
 
+    // The design's own assertions hold only once the power-up reset has
+    // reached every register, so they are off until then.
+    $assertoff;
+
     forever begin
       @(posedge clk);
       #(clk_period * DRIVE_DELAY);
       cycle++;
       if (since_core_reset < 1000000) since_core_reset++;
-      if (!core_ready && rst_n && since_core_reset > core_reset_length + CORE_RESET_END) core_ready = 1'b1;
+      if (!core_ready && rst_n && since_core_reset > core_reset_length + CORE_RESET_END) begin
+        core_ready = 1'b1;
+        if (power_up) $asserton;
+        power_up = 1'b0;
+      end
 
       // act_ handshake
       if (act_fire) begin
@@ -485,10 +499,13 @@ module tce_tb;
         aborting = 1'b1;
       end
 
-      // sample what the design sees at the next edge
-      act_fire  = act_tvalid === 1'b1 && act_tready === 1'b1;
-      wgt_fire  = wgt_tvalid === 1'b1 && wgt_tready === 1'b1;
-      res_fire  = res_tvalid === 1'b1 && res_tready === 1'b1;
+      // sample what the design sees at the next edge; at power-up a port counts
+      // only from the edge at which the reset defines it
+      ready_defined = !power_up || since_core_reset >= READY_RESET_EDGE;
+      valid_defined = !power_up || since_core_reset >= RESULT_RESET_EDGE;
+      act_fire  = ready_defined && act_tvalid === 1'b1 && act_tready === 1'b1;
+      wgt_fire  = ready_defined && wgt_tvalid === 1'b1 && wgt_tready === 1'b1;
+      res_fire  = valid_defined && res_tvalid === 1'b1 && res_tready === 1'b1;
       seen_data = res_tdata;
       seen_last = res_tlast;
 
