@@ -41,8 +41,8 @@ SYNTH_LOG_FAILURES := SDC-002
 # ----------------------------------------------------------------------------
 # $(call layout,script,log,variables); variables are NAME=value words
 layout = env HOOKS_DIR='$(HOOKS_DIR)' NUM_CORES='$(NUM_CORES)' \
-    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' LIBS_SS='$(LIBS_SS)' LIBS_FF='$(LIBS_FF)' \
-    RC_TCL='$(RC_TCL)' TRACKS_TCL='$(TRACKS_TCL)' DONT_USE='$(LAYOUT_DONT_USE)' $(3) \
+    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' LIBS_SS='$(LIBS_SS)' LIBS_TT='$(LIBS_TT)' LIBS_FF='$(LIBS_FF)' \
+    RC_TCL='$(RC_TCL)' RCX_RULES='$(RCX_RULES)' TRACKS_TCL='$(TRACKS_TCL)' DONT_USE='$(LAYOUT_DONT_USE)' $(3) \
     $(LAYPNR) -exit -no_splash -threads $(NUM_CORES) $(1) > $(2) 2>&1 || $(call log_tail,$(2))
 
 # Failures in a layout log: a constraint whose object is not found, or that
@@ -73,6 +73,10 @@ EQUIVALENCE_TEMPLATE := $(TOOLS_DIR)/eqcheck.job.in
 # ----------------------------------------------------------------------------
 # $(call simulate,file list,top,seed,log)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
+
+# $(call simulate_netlist,file list,top,seed,log); cell models run without
+# their specify blocks, so that every gate switches in zero time
+simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
 
 empty :=
 space := $(empty) $(empty)
