@@ -11,12 +11,16 @@ BUILD     := build
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE help ci ci-function
+.PHONY: FORCE help ci ci-function signoff
 
 help:
-	@echo "tile: tile-synth tile-floorplan tile-place tile-clock tile-views"
-	@echo "      tile-equivalence tile-early tile-check ci-tile tile-clean"
+	@echo "tile: tile-synth tile-floorplan tile-place tile-clock tile-grt tile-route tile-final"
+	@echo "      tile-gds tile-views tile-scan-sim tile-equivalence tile-early tile-check"
+	@echo "      tile-signoff ci-tile tile-clean"
+	@echo "top:  top-synth top-floorplan top-place top-clock top-grt top-route top-final"
+	@echo "      top-gds top-views top-clock-check top-early top-check top-signoff ci-top top-clean"
 	@echo "ci:   runs $(CI_TARGETS) in turn (NUM_CORES=$(NUM_CORES))"
+	@echo "signoff: every level through sign-off and the own checks"
 
 include tools/tools.mk
 
@@ -36,12 +40,20 @@ kit_libs = $(foreach vt,$(KIT_VTS), \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 LIBS_SS    := $(strip $(call kit_libs,SS))
+LIBS_TT    := $(strip $(call kit_libs,TT))
 LIBS_FF    := $(strip $(call kit_libs,FF))
 TECH_LEF   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 RC_TCL     := $(KIT_DIR)/setRC.tcl
+RCX_RULES  := $(KIT_DIR)/rcx_patterns.rules
+KIT_LYT    := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS    := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Cell models for netlist simulation; the kit models the RVT cells alone
+KIT_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+                  SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 TRACKS_TCL := $(KIT_DIR)/openRoad/make_tracks.tcl
 
 # Cells kept out of synthesis and repair. The fractional drive strengths
@@ -97,4 +109,19 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Sign-off of every level, outside CI
+# ============================================================================
+# Each level is rebuilt where its inputs changed, the tile is signed off
+# before the top reads its report, and the own checks run last. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@failed=0; \
+	for target in tile-signoff tile-scan-sim top-signoff checks; do \
+	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
+	done; \
 	test $$failed -eq 0

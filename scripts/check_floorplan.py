@@ -311,6 +311,40 @@ def check_scan(report, design, settings, package):
     report.check("utilization setting", abs(target - UTILIZATION) < 1e-9, f"utilization {target}")
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_chains(path):
+    """Flops of each stitched chain, in order."""
+    chains = []
+    for line in read(path).splitlines():
+        if line.startswith("chain "):
+            chains.append([])
+        elif line.strip():
+            if not chains:
+                raise InputError(f"{path}: flop before the first chain")
+            chains[-1].append(unescape(line.strip()))
+    if not chains:
+        raise InputError(f"{path}: no chains")
+    return chains
+
+
+def check_stitching(report, design, package, chains):
+    flops = {unescape(name) for name, master, status, location, orient in design["components"]
+             if re.match(r"SDF", master)}
+    listed = [flop for chain in chains for flop in chain]
+    missing = sorted(flops - set(listed))
+    extra = sorted(set(listed) - flops)
+    twice = sorted({flop for flop in listed if listed.count(flop) > 1}) if len(listed) != len(set(listed)) else []
+    report.check("chains stitched", not missing and not extra and not twice,
+                 f"{len(listed)} flops in {len(chains)} chains; {len(missing)} scan flops on none "
+                 f"{missing[:3]}, {len(extra)} not scan flops {extra[:3]}, {len(twice)} on two {twice[:3]}")
+    longest = max(len(chain) for chain in chains)
+    report.check("stitched chain length", len(chains) == package["TILE_SCAN_CHAINS"] and longest <= CHAIN_LIMIT,
+                 f"{len(chains)} chains, longest {longest} flops, at most {CHAIN_LIMIT}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -318,6 +352,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF")
     parser.add_argument("--setup", required=True, help="the block's setup.tcl")
     parser.add_argument("--package", required=True, help="the RTL package with TILE_SCAN_CHAINS")
+    parser.add_argument("--chains", help="chain file of the stitching step")
     args = parser.parse_args()
 
     report = Report()
@@ -335,6 +370,8 @@ def main():
         check_layers(report, design, settings)
         check_thresholds(report, design, macros)
         check_scan(report, design, settings, package)
+        if args.chains:
+            check_stitching(report, design, package, read_chains(args.chains))
     except InputError as error:
         print(f"ERROR {error}")
         return 2

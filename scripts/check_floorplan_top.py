@@ -22,6 +22,12 @@ CHANNEL_MAX = 12.0
 TILES = 16
 COLUMNS = 8
 TOP_CHAINS = 20
+CHAIN_LIMIT = 320
+FABRIC_CHAIN = 19
+FABRIC_UNITS = ("u_regfile.",)
+SCAN_FLOP = re.compile(r"^SDFH")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+SYNCHRONIZER_STAGE = re.compile(r"sync\.stage\[\d+\]")
 TOP_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 REGION_UTILIZATION_MAX = 0.60
@@ -141,6 +147,14 @@ def read_def(path):
             "layers": layers,
             "location": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
         }
+
+    design["connections"] = {}
+    nets = section("NETS")
+    if nets:
+        for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets.group(1), re.M | re.S):
+            head = entry.group(2).split(" + ")[0]
+            design["connections"][entry.group(1).replace("\\", "")] = [
+                (component.replace("\\", ""), pin) for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
 
     special = section("SPECIALNETS")
     if special:
@@ -383,6 +397,107 @@ def check_weight_srams(report, design, macros, plan):
                  else "a weight SRAM's pins face away from its partner")
 
 
+def check_macros(report, design, macros):
+    x0, y0, x1, y1 = design["die"]
+    boxes, wrong = {}, []
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or not master["class"].startswith("BLOCK"):
+            continue
+        box = placed_box(design, macros, name)
+        if box is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        if not (x0 - TOLERANCE <= box[0] and box[2] <= x1 + TOLERANCE
+                and y0 - TOLERANCE <= box[1] and box[3] <= y1 + TOLERANCE):
+            wrong.append(f"{name} outside the die")
+        boxes[name] = box
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlap_area(boxes[first], boxes[second]) > TOLERANCE:
+                wrong.append(f"{first} overlaps {second}")
+    report.check("macros legal", not wrong and len(boxes) == TILES + 20,
+                 f"{len(boxes)} macros placed inside the die, none overlapping" if not wrong
+                 else "; ".join(wrong[:5]))
+
+
+def trace_chain(design, chain):
+    """Flops of one chain from its scan input port to its scan output port,
+    through any repeaters on the way, or an error text."""
+    driven_by = {}
+    loads_of = {}
+    for net, pins in design["connections"].items():
+        for component, pin in pins:
+            loads_of.setdefault(net, []).append((component, pin))
+            driven_by[(component, pin)] = net
+    start = f"scan_in[{chain}]"
+    end = f"scan_out[{chain}]"
+    net = next((name for name, pins in design["connections"].items() if ("PIN", start) in pins), None)
+    if net is None:
+        return None, f"{start} drives no net"
+    flops = []
+    seen = set()
+    while True:
+        found, frontier = [], [net]
+        ends_here = False
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                return None, f"loop at net {current}"
+            seen.add(current)
+            for component, pin in loads_of.get(current, []):
+                if component == "PIN":
+                    ends_here |= pin == end
+                    continue
+                master = design["components"].get(component, {}).get("master", "")
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    found.append(component)
+                elif REPEATER.match(master) and pin == "A":
+                    frontier.append(driven_by.get((component, "Y")))
+        frontier = [name for name in frontier if name]
+        if ends_here and not found:
+            return flops, None
+        if len(found) != 1 or ends_here:
+            return None, f"forks or stops after {len(flops)} flops"
+        flops.append(found[0])
+        net = driven_by.get((found[0], "QN"))
+        if net is None:
+            return None, f"{found[0]} drives nothing"
+
+
+def check_chains(report, design):
+    lengths, wrong, fabric_flops = [], [], set()
+    for chain in range(TOP_CHAINS):
+        flops, error = trace_chain(design, chain)
+        if error:
+            wrong.append(f"chain {chain}: {error}")
+            continue
+        lengths.append(len(flops))
+        fabric = [flop.startswith(FABRIC_UNITS) for flop in flops]
+        if chain == FABRIC_CHAIN:
+            fabric_flops = set(flops)
+            if not all(fabric):
+                wrong.append(f"chain {chain} holds core clock flops")
+        elif any(fabric):
+            wrong.append(f"chain {chain} holds fabric clock flops")
+        if flops and SYNCHRONIZER_STAGE.search(flops[-1]):
+            wrong.append(f"chain {chain} ends on {flops[-1]}")
+        if len(flops) > CHAIN_LIMIT:
+            wrong.append(f"chain {chain} holds {len(flops)} flops")
+    scan_flops = [name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])]
+    fabric_total = sum(name.startswith(FABRIC_UNITS) for name in scan_flops)
+    if fabric_total != len(fabric_flops):
+        wrong.append(f"chain {FABRIC_CHAIN} holds {len(fabric_flops)} of {fabric_total} fabric clock flops")
+    stitched = sum(lengths)
+    if not wrong and stitched != len(scan_flops):
+        wrong.append(f"{stitched} of {len(scan_flops)} scan flops on the chains")
+    detail = (f"{len(lengths)} chains, {stitched} flops, {min(lengths)} to {max(lengths)} a chain, "
+              f"at most {CHAIN_LIMIT}, chain {FABRIC_CHAIN} on the fabric clock") if lengths and not wrong \
+        else "; ".join(wrong[:5])
+    report.check("top scan chains", not wrong, detail)
+
+
 def edge_of(design, location):
     x0, y0, x1, y1 = design["die"]
     x, y = location
@@ -539,6 +654,8 @@ def main():
             check_banks(report, design, macros, tiles, plan)
             check_pins(report, design, tiles)
         check_weight_srams(report, design, macros, plan)
+        check_macros(report, design, macros)
+        check_chains(report, design)
         check_layers(report, design, plan, settings)
         check_regions(report, design, macros, plan)
     except InputError as error:

@@ -6,7 +6,8 @@ tile_views = "build/tce_tile/views"
 
 [files]
 synth = "build/tce/1_synth.v"
-def = "build/tce/3_place.def"
+def = "build/tce/6_final.def"
+gds = "build/tce/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +26,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched in layout"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "act_tlast", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+    "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+    "ahb_hwdata[15]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "The shape fixes the beat count, so act_tlast steers nothing. The registers take word transfers alone, so haddr[1:0] and htrans[0] select nothing, and write data outside the register fields is ignored."
+
+[[allow]]
+what = "constant_output"
+names = [
+    "ahb_hrdata[4]", "ahb_hrdata[5]", "ahb_hrdata[6]", "ahb_hrdata[7]", "ahb_hrdata[12]",
+    "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[23]", "ahb_hrdata[24]",
+    "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
+    "ahb_hrdata[30]", "ahb_hrdata[31]"
+]
+reason = "Register bits outside the defined fields read 0."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ack_c", "u_control.busy_c", "u_regfile.req_h"]
+reason = "Levels of the start handshake, each through a two-flop synchronizer in the other clock's domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage"]
+reason = "The asynchronous core reset enters its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.reset_q"]
+reason = "The core's internal reset reaches the fabric clock only through the register file's two-flop synchronizer, which makes BUSY read 1 while the core is in reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.shape_rows", "u_regfile.shape_columns", "u_regfile.shape_channels"]
+to = ["u_control.layer_rows", "u_control.layer_columns", "u_control.layer_channels"]
+reason = "The shape is held while the start request is high and is taken when the core sees the synchronized request."
+
 [[macro]]
 name = "tce_tile"
 lef = "$tile_views/tce_tile.lef"
+gds = "$tile_views/tce_tile.gds"
+report = "build/tce_tile/signoff_full/report.json"
 lib = { slow = "$tile_views/tce_tile_ss.lib", typical = "$tile_views/tce_tile_tt.lib", fast = "$tile_views/tce_tile_ff.lib" }
 
 [power]
@@ -171,12 +216,7 @@ sources.VSS = [
     ["M9", 600.0, 100.0],
     ["M9", 600.0, 150.0],
     ["M9", 600.0, 200.0],
-    ["M9", 600.0, 250.0],
-    ["M9", 650.0, 50.0],
-    ["M9", 650.0, 100.0],
-    ["M9", 650.0, 150.0],
-    ["M9", 650.0, 200.0],
-    ["M9", 650.0, 250.0]
+    ["M9", 600.0, 250.0]
 ]
 
 # Faults of the plan's first draft, each caught by a run of the testbench

@@ -3,7 +3,8 @@ design = "designs/tce_tile.json"
 
 [files]
 synth = "build/tce_tile/1_synth.v"
-def = "build/tce_tile/3_place.def"
+def = "build/tce_tile/6_final.def"
+gds = "build/tce_tile/6_final.gds"
 
 [[mode]]
 name = "func"

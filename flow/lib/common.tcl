@@ -14,7 +14,9 @@ proc run_hook {name} {
     set hook [file join [setting HOOKS_DIR] $name.tcl]
     if {[file exists $hook]} {
         uplevel #0 [list source $hook]
+        return 1
     }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -43,6 +45,21 @@ proc read_constraints {sdc} {
 proc open_stage {odb {corner ss} {sdc ""}} {
     read_db $odb
     read_kit_liberty $corner
+    if {$sdc eq ""} { set sdc [setting SDC] }
+    read_constraints $sdc
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# A saved stage with several corners loaded, each with its own libraries,
+# for repairs that must hold at all of them
+proc open_stage_corners {odb corners {sdc ""}} {
+    read_db $odb
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [setting LIBS_[string toupper $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
     if {$sdc eq ""} { set sdc [setting SDC] }
     read_constraints $sdc
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -91,6 +108,20 @@ proc report_stage_timing {stage} {
     run_hook report
 }
 
+# Skew and latency of the tree at each loaded corner
+proc report_clock_tree {stage} {
+    set file [file join [reports_dir] $stage.clock.rpt]
+    close [open $file w]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set out [open $file a]
+        puts $out "corner $name"
+        close $out
+        report_clock_skew -scenes $name -digits 1 >> $file
+        report_clock_latency -scenes $name -digits 1 >> $file
+    }
+}
+
 # Failing setup endpoints grouped by the RTL names of start and end, so that
 # a miss reads as a path of the RTL. Bit indexes and cell suffixes are dropped.
 proc report_failing_groups {file} {
@@ -121,12 +152,35 @@ proc report_failing_groups {file} {
 # ----------------------------------------------------------------------------
 # Checks that stop a stage
 # ----------------------------------------------------------------------------
-# Every endpoint timed, every supply pin on its net, each grid in one piece
-proc check_constraints_and_supplies {stage {grid_options {}}} {
+# Every endpoint timed, every supply pin on its net, each grid in one piece.
+# Endpoints named in unjudged may stay open. They are listed in a report of
+# their own, and every other line of the check still fails the stage.
+proc check_constraints_and_supplies {stage {grid_options {}} {unjudged {}}} {
     set dir [reports_dir]
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
         > $dir/$stage.check_setup.rpt
-    if {[file size $dir/$stage.check_setup.rpt] > 0} {
+    set text [open $dir/$stage.check_setup.rpt]
+    set open_lines {}
+    set skipped {}
+    foreach line [split [read $text] \n] {
+        if {[string trim $line] in $unjudged} {
+            lappend skipped [string trim $line]
+        } elseif {[string trim $line] ne ""} {
+            lappend open_lines $line
+        }
+    }
+    close $text
+    if {[llength $skipped]} {
+        set file [open $dir/$stage.unjudged.rpt w]
+        puts $file "endpoints left open and not judged: [llength $skipped]"
+        foreach name $skipped { puts $file "  $name" }
+        close $file
+        puts "[llength $skipped] endpoints are left open and not judged, see $dir/$stage.unjudged.rpt"
+        # A heading whose endpoints were all skipped no longer counts
+        set open_lines [lsearch -all -inline -not -regexp $open_lines \
+            "^Warning: There (are|is) [llength $skipped] unconstrained endpoints?\\.\$"]
+    }
+    if {[llength $open_lines]} {
         error "constraints leave endpoints or clocks open, see $dir/$stage.check_setup.rpt"
     }
 

@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_db [setting STAGE_IN]
 set block [ord::get_db_block]
 
-foreach pattern [setting REMOVE_PORTS] {
+set remove_ports [expr {[info exists ::env(REMOVE_PORTS)] ? $::env(REMOVE_PORTS) : ""}]
+foreach pattern $remove_ports {
     foreach bterm [$block getBTerms] {
         if {![string match "$pattern*" [$bterm getName]]} continue
         set net [$bterm getNet]

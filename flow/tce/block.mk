@@ -18,18 +18,32 @@ TCE_SIGNOFF   ?= signoff/tce.toml
 TCE_TILE_VIEWS    ?= $(BUILD)/tce_tile/views
 TCE_TILE_LEF      ?= $(TCE_TILE_VIEWS)/tce_tile.lef
 TCE_TILE_LIB      ?= $(TCE_TILE_VIEWS)/tce_tile_ss.lib
+TCE_TILE_LIB_FF   ?= $(TCE_TILE_VIEWS)/tce_tile_ff.lib
 TCE_MACRO_LEFS    := $(KIT_DIR)/lef/fakeram_256x128.lef $(TCE_TILE_LEF)
 TCE_MACRO_LIBS_SS := $(KIT_LIB)/fakeram_256x128.lib $(TCE_TILE_LIB)
+TCE_MACRO_LIBS_FF := $(KIT_LIB)/fakeram_256x128.lib $(TCE_TILE_LIB_FF)
+TCE_MACRO_VIEWS   := $(TCE_MACRO_LEFS) $(sort $(TCE_MACRO_LIBS_SS) $(TCE_MACRO_LIBS_FF))
+
+# Views for integration, each corner's written in a session of its own
+TCE_VIEW_CORNERS := ss ff
+TCE_VIEWS        := $(addprefix $(TCE)/views/tce,.lef .gds .v .sdc) \
+                    $(foreach corner,$(TCE_VIEW_CORNERS),$(TCE)/views/tce_$(corner).lib $(TCE)/views/tce_$(corner).spef)
 
 # Variables of every layout session of the top
 tce_layout = $(call layout,$(1),$(2),FLOW_BUILD=$(TCE) SDC=$(TCE_SDC) \
-    MACRO_LEFS='$(TCE_MACRO_LEFS)' MACRO_LIBS_SS='$(TCE_MACRO_LIBS_SS)' $(3))
+    MACRO_LEFS='$(TCE_MACRO_LEFS)' MACRO_LIBS_SS='$(TCE_MACRO_LIBS_SS)' MACRO_LIBS_FF='$(TCE_MACRO_LIBS_FF)' $(3))
 
-.PHONY: top-synth top-floorplan top-place top-early top-check ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-clock top-grt top-route top-final top-gds top-views top-clock-check top-early top-signoff top-check ci-top top-clean
 
 top-synth:     $(TCE)/1_synth.v
 top-floorplan: $(TCE)/2_floorplan.odb
 top-place:     $(TCE)/3_place.odb
+top-clock:     $(TCE)/4_clock.odb
+top-grt:       $(TCE)/5_1_grt.odb
+top-route:     $(TCE)/5_2_route.odb
+top-final:     $(TCE)/6_final.odb
+top-gds:       $(TCE)/6_final.gds
+top-views:     $(TCE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -49,13 +63,13 @@ $(TCE)/1_synth.v: $(TCE)/stamps/synth
 	cp $(TCE)/synth/$(TCE_TOP).v $@
 
 # ----------------------------------------------------------------------------
-# Floorplan and placement
+# Floorplan, placement, clock tree, routing
 # ----------------------------------------------------------------------------
 # $(call tce_stage,name,previous output,script,other scripts)
 define tce_stage
-$(TCE)/stamps/$(1): $(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_LEFS) FORCE
-	$$(call stamp,$(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_LEFS), \
-	    $$(LIBS_SS) $$(LAYOUT_DONT_USE) $(TCE_MACRO_LIBS_SS))
+$(TCE)/stamps/$(1): $(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_VIEWS) FORCE
+	$$(call stamp,$(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_VIEWS), \
+	    $$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE))
 
 $(TCE)/$(1).odb: $(TCE)/stamps/$(1)
 	@mkdir -p $(TCE)/logs
@@ -66,23 +80,86 @@ endef
 
 $(eval $(call tce_stage,2_floorplan,$(TCE)/1_synth.v,$(TCE_FLOW)/floorplan.tcl, \
     $(TCE_FLOW)/macros.tcl $(TCE_FLOW)/pdn.tcl $(TCE_FLOW)/pins.tcl))
-$(eval $(call tce_stage,3_place,$(TCE)/2_floorplan.odb,$(TCE_FLOW)/place.tcl))
+$(eval $(call tce_stage,3_place,$(TCE)/2_floorplan.odb,$(TCE_FLOW)/place.tcl,$(TCE_FLOW)/chains.tcl))
+$(eval $(call tce_stage,4_clock,$(TCE)/3_place.odb,$(TCE_FLOW)/clock.tcl))
+$(eval $(call tce_stage,5_1_grt,$(TCE)/4_clock.odb,$(TCE_FLOW)/global_route.tcl))
+$(eval $(call tce_stage,5_2_route,$(TCE)/5_1_grt.odb,$(TCE_FLOW)/route.tcl))
+$(eval $(call tce_stage,6_final,$(TCE)/5_2_route.odb,$(TCE_FLOW)/final.tcl))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The tiles' own layouts go into the top's. The SRAM has a LEF view alone
+# and stays an empty cell, which sign-off takes as a black box.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TCE_TILE_GDS   ?= $(TCE_TILE_VIEWS)/tce_tile.gds
+
+$(TCE)/6_final.gds: $(TCE)/6_final.odb $(TCE_TILE_GDS) flow/lib/merge_gds.py
+	@echo "GDS of $(TCE_TOP), log $(TCE)/logs/6_gds.log"
+	@$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(TCE)/6_final.def \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(TCE_MACRO_LEFS) --gds $(KIT_GDS) --blocks $(TCE_TILE_GDS) \
+	    --black-boxes fakeram_256x128 --lyt $(KIT_LYT) --top $(TCE_TOP) --out $@ > $(TCE)/logs/6_gds.log 2>&1 \
+	    || { cat $(TCE)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views for integration
+# ----------------------------------------------------------------------------
+$(TCE)/views/tce.lef: $(TCE)/6_final.odb $(TCE_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	@echo "abstract of $(TCE_TOP)"
+	@$(call tce_layout,$(TCE_FLOW)/views.tcl,$(TCE)/logs/views_lef.log,STAGE_IN=$(TCE)/6_final.odb VIEW=lef)
+
+$(TCE)/views/tce_%.lib $(TCE)/views/tce_%.spef: $(TCE)/6_final.odb $(TCE_FLOW)/views.tcl $(TCE_SDC)
+	@mkdir -p $(@D)
+	@echo "timing view of $(TCE_TOP) at $*"
+	@$(call tce_layout,$(TCE_FLOW)/views.tcl,$(TCE)/logs/views_$*.log,STAGE_IN=$(TCE)/6_final.odb VIEW=$*)
+	@$(call clean_log,$(TCE)/logs/views_$*.log,$(LAYOUT_LOG_FAILURES))
+
+$(TCE)/views/tce.v: $(TCE)/6_final.odb flow/lib/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of $(TCE_TOP)"
+	@$(call tce_layout,flow/lib/write_netlist.tcl,$(TCE)/logs/views_netlist.log, \
+	    STAGE_IN=$(TCE)/6_final.odb NETLIST_OUT=$@)
+
+$(TCE)/views/tce.gds: $(TCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TCE)/views/tce.sdc: $(TCE_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# Insertion delay and skew of the core clock at each corner of the views
+$(TCE)/reports/clock_%.rpt: $(TCE)/6_final.odb $(TCE)/views/tce_%.spef $(TCE_FLOW)/clock_report.tcl
+	@echo "clock insertion and skew of $(TCE_TOP) at $*"
+	@$(call tce_layout,$(TCE_FLOW)/clock_report.tcl,$(TCE)/logs/clock_report_$*.log, \
+	    STAGE_IN=$(TCE)/6_final.odb CORNER=$* SPEF=$(TCE)/views/tce_$*.spef)
+	@cat $@
+
+top-clock-check: $(foreach corner,$(TCE_VIEW_CORNERS),$(TCE)/reports/clock_$(corner).rpt)
+
 top-early: $(TCE)/3_place.odb
 	signoff run $(TCE_SIGNOFF) --early $(TCE)/3_place.def --out $(TCE)/early -j $(NUM_CORES)
+
+# The whole sign-off run of the routed top and its hand-off views
+top-signoff: $(TCE)/6_final.odb $(TCE)/6_final.gds $(TCE_VIEWS)
+	signoff run $(TCE_SIGNOFF) --out $(TCE)/signoff_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 top-check: $(TCE)/3_place.odb
 	$(PYTHON) scripts/check_floorplan_top.py --def $(TCE)/3_place.def \
 	    --plan $(TCE)/2_floorplan.plan.json --setup $(TCE_FLOW)/setup.tcl \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(TCE_MACRO_LEFS)
 
-ci-top:
-	$(MAKE) top-place
-	$(MAKE) top-check
-	$(MAKE) top-early
+# The tiles are read by the views that the tile flow writes.
+CI_TARGETS += ci-top
+
+ci-top: tile-views
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-check
+	$(MAKE) --no-print-directory top-early
 
 top-clean:
 	rm -rf $(TCE)

@@ -181,5 +181,5 @@ close $plan
 # ----------------------------------------------------------------------------
 # Checks and save
 # ----------------------------------------------------------------------------
-check_constraints_and_supplies 2_floorplan -floorplanning
+check_constraints_and_supplies 2_floorplan -floorplanning [untimed_ports]
 save_stage 2_floorplan

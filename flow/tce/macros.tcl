@@ -40,15 +40,18 @@ for {set column 0} {$column < 8} {incr column} {
 # Weight SRAMs
 # ----------------------------------------------------------------------------
 # Two facing pairs side by side at the west end of the spine, SRAM 3 back
-# to back with bank 0.
+# to back with bank 0. The pairs are counted from bank 0, because a sliver
+# between the two backs, left by snapping the tiles to the sites, hems in
+# the wires along it.
 set pair_width [expr {2 * $sram_width + $loader_gap}]
+set west_start [expr {$spine_x0 - 2 * $pair_width}]
 for {set sram 0} {$sram < 4} {incr sram} {
     set pair [expr {$sram / 2}]
     if {$sram % 2 == 0} {
-        set x [expr {$edge_margin + $pair * $pair_width}]
+        set x [expr {$west_start + $pair * $pair_width}]
         set orientation MY
     } else {
-        set x [expr {$edge_margin + $pair * $pair_width + $sram_width + $loader_gap}]
+        set x [expr {$west_start + $pair * $pair_width + $sram_width + $loader_gap}]
         set orientation R0
     }
     place_by_name "u_loader.g_sram\[$sram\].u_sram.u_macro" $x $sram_y $orientation

@@ -23,7 +23,16 @@ proc scan_ports {first count} {
 proc between_straps {y} {
     lassign [dict get $::straps $::side_pin_layer] width spacing pitch offset
     set gap_centre [expr {$offset + 2 * $width + $spacing + ($pitch - 2 * $width - $spacing) / 2}]
-    expr {$gap_centre + $pitch * round(($y - $gap_centre) / $pitch)}
+    set y [expr {$gap_centre + $pitch * round(($y - $gap_centre) / $pitch)}]
+
+    # On the nearest track of the layer, or the wire to the pin runs off the grid
+    set grid [$::block findTrackGrid [[$::db getTech] findLayer $::side_pin_layer]]
+    set nearest ""
+    foreach track [$grid getGridY] {
+        set track [microns $track]
+        if {$nearest eq "" || abs($track - $y) < abs($nearest - $y)} { set nearest $track }
+    }
+    return $nearest
 }
 place_pin -pin_name clk -layer $side_pin_layer \
     -location [list 0 [between_straps [expr {($spine_y0 + $spine_y1) / 2}]]]

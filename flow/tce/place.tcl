@@ -14,6 +14,11 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage_timing 3_1_global
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] chains.tcl]
+
 # The regions have held the units at the ends of the spine. Port buffers,
 # repair buffers and legalization are free of them from here on.
 foreach region [[ord::get_db_block] getRegions] {
@@ -25,17 +30,22 @@ foreach region [[ord::get_db_block] getRegions] {
 # ----------------------------------------------------------------------------
 # Port buffers give the chip one light pin at each port. scan_en is held by
 # case analysis in the functional mode, so its buffer tree is asked for
-# here.
+# here. The runs along the spine are put on the upper layers first, so that
+# their repeaters are spaced for those layers.
 buffer_ports -inputs -outputs
-repair_design -case_ports
+run_hook layers
+set ::design_slew_margin 0
+if {![run_hook design]} {
+    repair_design
+}
 estimate_parasitics -placement
 report_stage_timing 3_2_repair
 
-# Repair buffers only for slew and load, which leaves the runs of the
-# spine with chains of small buffers. Timing repair gives them repeaters
-# sized for their delay. The tools' own settings for it come from the hook.
+# Design repair buffers only for slew and load. Timing repair then sizes
+# the repeaters for their delay, aimed at the sign-off reading of the wires.
 run_hook repair
 repair_timing -setup
+run_hook repaired
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -49,5 +59,5 @@ estimate_parasitics -placement
 # Reports and save
 # ----------------------------------------------------------------------------
 report_stage_timing 3_place
-check_constraints_and_supplies 3_place
+check_constraints_and_supplies 3_place {} [untimed_ports]
 save_stage 3_place

@@ -13,6 +13,15 @@ estimate_parasitics -placement
 report_stage_timing 3_1_global
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chains [stitch_scan_chains $scan_chains $chain_limit SI QN \
+    [file join [setting FLOW_BUILD] 3_place.chains]]
+foreach chain $chains {
+    puts [format "scan chain %2d: %d flops, %.1f um" {*}$chain]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Port buffers give the top one light pin at each port and keep the tile's

@@ -32,7 +32,6 @@ set south_pins {
     clk reset scan_en
     exp_advance exp_valid exp_data*
 }
-set north_pins {scan_in* scan_out*}
 set pin_size   {0.024 0.24}
 
 # ----------------------------------------------------------------------------
@@ -57,6 +56,12 @@ set scan_enable  scan_en
 set scan_chains  15
 set chain_limit  300
 
+# North edge: each chain's input beside its output, chain 0 at the west end
+set north_pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend north_pins "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -67,4 +72,25 @@ set place_density 0.66
 # ----------------------------------------------------------------------------
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set hold_margin       5
+set clock_max_skew    50
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF, with both corners loaded. Port
+# buffers are kept, so that every port meets one cell. Hold is repaired to
+# 0 ps after the tree, because a margin there also pads the many scan inputs
+# that meet it narrowly (it doubled the hold buffers), then to the margin on
+# global routes, and again on extracted routes, whose clock wires move the
+# arrivals by a few ps.
+set repair_corners     {ss ff}
+set clock_hold_margin  0
+set route_hold_margin  3
+set routed_hold_margin 3
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment 0.25
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

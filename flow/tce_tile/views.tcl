@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : tce_tile abstract and timing views for the top
+# views.tcl : tce_tile abstract, timing views and parasitics for the top
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -17,7 +17,7 @@ if {$view eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing view at one corner
+# Timing view and parasitics at one corner
 # ----------------------------------------------------------------------------
 # The view's constraints leave out set_driving_cell, which would otherwise
 # add the driver's delay to every arc that starts at a port.
@@ -29,7 +29,11 @@ set text [open $view_sdc w]
 puts $text [join $lines \n]
 close $text
 
+set ::clock_tree_built 1
 open_stage [setting STAGE_IN] $view $view_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef $views/${block_name}_$view.spef
+read_spef $views/${block_name}_$view.spef
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name \
     $views/${block_name}_$view.lib
