@@ -24,13 +24,33 @@ flops held at x1        placement       -35.2     -3,227.6  38.3                
 flops sized             placement       -13.0     -374.7    38.3       0                2,656.0     tile_place_flop_sizing
 CI from empty folder    placement       -13.0     -374.7    38.3                        2,656.0     tile_ci_checks
 first clock tree        clock tree      -2.5      -27.6     29.0                        2,726.7
+chains stitched         placement       0.0       0.0       1.0                         2,638.3     tile_scan_chains
+skew 25 ps, hold 5 ps   clock tree      -7.5      -253.7    -0.9                        2,948.5     tile_clock_route
+skew 50 ps, hold 0 ps   clock tree      -1.7      -8.2      3.0                         2,835.6     tile_clock_route
+global routes           global route    0.0       0.0       3.4        0                2,861.5     tile_clock_route
+hold 3 ps on routes     routed          0.0       0.0       1.7                  0      2,861.5     tile_clock_route
+hold 6 ps on routes     routed          0.0       0.0       4.2                  0      2,921.8     tile_clock_route
+hold on extracted       routed          0.0       0.0       4.2                  0      2,879.8     tile_clock_route
+first sign-off          sign-off        +24.9     0         +3.7                 0      2,853.5     tile_signoff_1
+chains by leaf          clock tree      -1.5      -1.5      0.0                         2,738.8     tile_scan_chains
+chains by leaf          global route    -1.9      -1.9      3.0        0                2,764.5     tile_clock_route
+chains by leaf          routed          0.0       0.0       5.7                  0      2,781.7     tile_clock_route
+chains by leaf          sign-off        +14.6     0         +5.3                 0      2,755.4     tile_signoff_1
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
-Area is the cell area with taps, from the stage summary. The overflow is that
-of a trial global route of the placed database, outside the flow. No tile run
-has been routed, so no DRC count exists yet. The clock tree run is a first try of the
-clock stage; its tree has 212 buffers, 160 to 211 ps of insertion and 51 ps
-of skew, and the forecast of sign-off slack there is -67 ps.
+Area is the cell area with taps, from the stage summary, except in the
+sign-off row, where it leaves the taps out. WNS is clipped at 0 in the stage
+summaries; the sign-off row gives the worst slack itself. Routed rows time
+extracted wires. Hold is at FF from the clock tree on, with both corners
+loaded. The overflow of the placed runs is that of a trial global route
+outside the flow, and the DRC count is the router's. The first clock tree
+run was a first try of the clock stage; its tree had 212 buffers, 160 to
+211 ps of insertion and 51 ps of skew, and the forecast of sign-off slack
+there was -67 ps. The row with a skew limit of 25 ps and a hold margin of
+5 ps was repeated on the stitched placement for this table. The rows from
+the clock tree with a 50 ps limit to the first sign-off keep the chains
+stitched by location; the last four order them anew by the leaves of the
+tree, which is the flow's state. The routed tile uses 63.7% of its core.
 
 2. Top
 ======
@@ -45,10 +65,27 @@ first synthesis        synthesis   3 est.                                       
 regions as fences      placement   -947.4      -22,108   38.8                        108,393.8   tce_floorplan_place
 slew repair only       placement   -391.8      -5,811    3.7                         108,353.4   tce_floorplan_place
 timing repair          placement   40.0        0         16.0       0                108,648.5   tce_floorplan_place
+chains stitched        placement   0           0         14.2                        108,203.6   tce_scan_spine
+layers, aim on repair  placement   0           0         18.0                        108,242.9   tce_scan_spine
+layers before design   placement   0           0         14.8                        108,382.5   tce_scan_spine
+SRAMs on leaf nets     clock tree  0           0         -67.5                       109,443.0   tce_clock_route
+hold on plain timer    clock tree  0           0         4.1                         108,806.9   tce_clock_route
+routed tile views      clock tree  0           0         3.6                         108,725.3   tce_clock_route
+adjustment 0.2         global      failed                           7,747                        tce_clock_route
+crosstalk buffers      global      -130.4      -5,170    4.0        0                110,661.8   tce_scan_spine
+missed hold only       global      -39.6       -126.5    3.2        0                108,256.0   tce_clock_route
+first route            routed      +0.7        0         3.1        0         6      108,258.3   tce_clock_route
+abutted SRAMs          routed      +12.1       0         3.1        0         0      108,364.5   tce_clock_route
+final, tile routed     routed      +2.8        0         3.1        0         0      108,289.1   tce_signoff_1
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
 cells are 21,471 after synthesis (5,817 registers) and 37,313 after
-placement, of which about 15,900 are buffers, with 14,220 taps besides. The
-overflow is that of a trial global route of the placed database, outside the
-flow. No top run has been routed, so no DRC count exists yet.
+placement in the first runs, of which about 15,900 are buffers, with 14,220
+taps besides. The overflow of the placement runs is that of a trial global
+route of the placed database, outside the flow. The runs from ``chains
+stitched`` on use the flow's stages. Until ``routed tile views`` the tile was
+read by the views of its placed database. Routed figures are those of the
+repair on the router's extraction at SS and FF, and the DRC count is the
+router's. The final run holds 36,346 cells of the top's own (taps and fillers
+aside) beside 14,200 taps and 1.98 million fillers.
