@@ -96,9 +96,10 @@ include scripts/checks.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The sign-off command's function checks: lock, design, bench and mutants
+# The sign-off command's function checks: lock, design, bench, coverage
+# (from RTL freeze on) and mutants
 ci-function:
-	signoff run signoff/tce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tce
+	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tce
 	signoff run signoff/tce_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tce_tile
 
 # Every CI target runs, and the last line counts them
