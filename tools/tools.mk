@@ -75,8 +75,10 @@ EQUIVALENCE_TEMPLATE := $(TOOLS_DIR)/eqcheck.job.in
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
 
 # $(call simulate_netlist,file list,top,seed,log); cell models run without
-# their specify blocks, so that every gate switches in zero time
-simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
+# their specify blocks, so that every gate switches in zero time. Left to
+# itself the simulator takes every core of the machine.
+simulate_netlist = $(POPPY) sim -nospecify --threads $(NUM_CORES) --build-threads $(NUM_CORES) \
+    -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
 
 empty :=
 space := $(empty) $(empty)
