@@ -122,7 +122,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=0; \
-	for target in tile-signoff tile-scan-sim top-signoff checks; do \
+	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

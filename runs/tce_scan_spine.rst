@@ -91,3 +91,56 @@ hardened blocks against crosstalk. On the first global routes it inserted
 stopped with GRT-0232. No limit of the sign-off asks for these buffers, and
 the sign-off timer has no crosstalk, so the layers hook turns them off for
 the whole flow. The placed design then holds 46,738 cells in place of 51,444.
+
+4. Shift simulation of the macro
+================================
+
+``make top-scan-sim`` simulates the scan shift of the whole macro, as the
+tile's target does for the tile (section 3 of the record of the tile scan
+chains). The top's hand-off netlist runs with the 16 tiles' hand-off
+netlists, the kit's RVT cell models without their specify blocks and the
+plain SRAM model of the own checks. The top's own chains are read from
+``3_place.chains`` and the tiles' from the tile's ``4_clock.chains``. The
+tile instance ``g_tile[t].u_tile`` takes chain ``i`` of the tile at scan port
+20 + 15t + i. With ``scan_en`` at 1, ``clk`` and ``hclk`` run at 100 MHz, and
+in each cycle ``clk`` rises a quarter period before ``hclk``. Every
+``scan_out`` is compared after each of the two rising edges, so a chain that
+moves on the other clock, or on both, is found. The streams and the checks of
+each flop in the last 32 cycles of loading are those of the tile.
+
+The simulated chains are given below.
+
+==============  ======  ========  ======  ===========
+Chains          Ports   Clock     Count   Flops
+==============  ======  ========  ======  ===========
+top, 0 to 18    0-18    clk       19      5,804
+top, 19         19      hclk      1       30
+tiles           20-259  clk       240     71,152
+all                               260     76,986
+==============  ======  ========  ======  ===========
+
+The routed netlist passed, and three netlists made bad on purpose from it
+failed and stopped make. Each run took 930 cycles and 2,793,699 comparisons
+(330,147 at the scan outputs and 2,463,552 at the flops), and about 3.5 s and
+1.4 GB with 3 threads.
+
+======================================  ==========  ==========================================
+Netlist                                 Mismatches  First mismatch
+======================================  ==========  ==========================================
+routed hand-off netlist                 0           none
+place 100 of chain 5 and place 10 of    5,214       ``scan_out[19]`` after ``hclk`` in
+chain 19 exchanged (clocks mixed)                   cycle 30
+place 50 of chain 2 and place 60 of     36          chain 2, flop 50, in cycle 589
+chain 9 exchanged (lengths kept)
+scan inputs of tiles 3 and 4            132,038     chain 65, flop 2 (in ``g_tile[3]``), in
+exchanged                                           cycle 588
+======================================  ==========  ==========================================
+
+The exchange of the second row keeps every length and clock, so only the
+checks of the flops find it. In the third, the tiles' chains all start with
+the same flush pattern, so their outputs differ only once the pseudo-random
+pattern has passed, and the checks of the flops find the fault first.
+
+As for the tile, the simulation has no delays and shows the chains'
+connection, order and clock, not their timing. Capture through the
+functional logic is not simulated.

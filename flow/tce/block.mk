@@ -33,7 +33,7 @@ TCE_VIEWS        := $(addprefix $(TCE)/views/tce,.lef .gds .v .sdc) \
 tce_layout = $(call layout,$(1),$(2),FLOW_BUILD=$(TCE) SDC=$(TCE_SDC) \
     MACRO_LEFS='$(TCE_MACRO_LEFS)' MACRO_LIBS_SS='$(TCE_MACRO_LIBS_SS)' MACRO_LIBS_FF='$(TCE_MACRO_LIBS_FF)' $(3))
 
-.PHONY: top-synth top-floorplan top-place top-clock top-grt top-route top-final top-gds top-views top-clock-check top-early top-signoff top-check ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-clock top-grt top-route top-final top-gds top-views top-scan-sim top-clock-check top-early top-signoff top-check ci-top top-clean
 
 top-synth:     $(TCE)/1_synth.v
 top-floorplan: $(TCE)/2_floorplan.odb
@@ -128,6 +128,31 @@ $(TCE)/views/tce.gds: $(TCE)/6_final.gds
 $(TCE)/views/tce.sdc: $(TCE_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# The flat macro: the top's own chains, each on its clock, and the tiles'
+# chains through their netlists. TCE_SCAN_NETLIST names another netlist
+# with the same chains.
+TCE_SCAN_NETLIST ?= $(TCE)/views/tce.v
+TCE_SCAN_SIM     ?= $(TCE)/scan_sim
+TCE_CHAINS       := $(TCE)/3_place.chains
+TCE_TILE_NETLIST ?= $(TCE_TILE_VIEWS)/tce_tile.v
+TCE_TILE_CHAINS  ?= $(BUILD)/tce_tile/4_clock.chains
+TCE_SCAN_MODELS  := $(KIT_MODELS) tests/fakeram_256x128.sv
+
+$(TCE_CHAINS): $(TCE)/3_place.odb
+
+top-scan-sim: $(TCE_SCAN_NETLIST) $(TCE_CHAINS) $(TCE_TILE_NETLIST) $(TCE_TILE_CHAINS) scripts/scan_shift_bench.py
+	rm -rf $(TCE_SCAN_SIM) && mkdir -p $(TCE_SCAN_SIM)
+	$(PYTHON) scripts/scan_shift_bench.py --top $(TCE_TOP) --chains $(TCE_CHAINS) \
+	    --netlist $(TCE_SCAN_NETLIST) --block tce_tile $(TCE_TILE_NETLIST) $(TCE_TILE_CHAINS) \
+	    --clock clk hclk --models $(TCE_SCAN_MODELS) --out $(TCE_SCAN_SIM)
+	@echo "scan shift simulation of $(TCE_TOP), log $(TCE_SCAN_SIM)/sim.log"
+	@$(call simulate_netlist,$(TCE_SCAN_SIM)/files.f,$(TCE_TOP)_scan_tb,1,$(TCE_SCAN_SIM)/sim.log)
+	@grep 'scan shift:' $(TCE_SCAN_SIM)/sim.log
+	@grep -q '^scan shift PASSED' $(TCE_SCAN_SIM)/sim.log || { echo "$(TCE_SCAN_SIM)/sim.log: no pass"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
