@@ -128,7 +128,65 @@ M9. ``check_antennas`` finds no violation (the kit has no antenna rules).
 The rows are filled with plain fillers, 1.98 million of them, because the
 spine's rows are about 10% full.
 
-5. Not checked
+5. Skew over the flat macro
+===========================
+
+The flat check of the clock reads the routed top with the tiles' netlists,
+takes the late arrival with a 5% derate and the early arrival with a 5%
+derate off, and misses the skew limit at SS:
+
+.. code-block:: text
+
+   clock_insertion_ss  531.6 ps at g_bank[6].u_bank.lane[0]$_DFFE_PP_/CLK of 76976 sinks (limit 595 ps)
+   clock_skew_ss       106.8 ps, earliest 424.8 ps at g_bank[9].u_bank.bank_reset$_DFF_P_/CLK (limit 100 ps), missed
+
+Most of the window is spent before the top's tree is counted. Each tile's
+own flops span 83 ps between the earliest early and the latest late
+arrival, from the view's tree paths (154 to 161 ps short, 180 to 188 ps
+long) and the derates. Every sink also has its early arrival 16 to 23 ps
+ahead of its late one without derates, from coupling on the clock wires,
+so a top flop alone takes about 65 ps. That leaves about 17 ps for the
+spread of the top's own sinks and tile pins, which is now 43 ps (flops
+463 to 506 ps, tile pins 299 to 314 ps, late arrivals without derates).
+
+The extremes sit on a few branches. The earliest are the bank control
+flops (``bank_reset``, ``lane``, ``first_write``) on small leaves of their
+own, such as ``clkbuf_leaf_44_clk``, a BUFx16f for six flops of banks 1, 2
+and 9 whose input arrives at 430 ps where other leaves see 440 to 465 ps,
+and the flops of tiles 3 to 8, whose pins are reached at 289 to 292 ps
+(early arrival). The latest are the lane flops of banks 4 and 6 and the
+SRAMs of banks 6, 12 and 13, all below ``clkbuf_10_5_0_clk``, a BUFx4 with
+seven loads, at 505 to 506 ps, and the flops of tile 12.
+
+The table gives the trials on a copy of the placed top, each taken through
+routing and the flat check. Stage timing stayed clean in all of them (hold
++3.1 to +3.2 ps after routing, no setup failure after routing).
+
+=============================================  =========  =========  =========  ========
+Clock stage                                    Skew SS    Ins. SS    Skew FF    WNS grt
+=============================================  =========  =========  =========  ========
+as built (same result as the flow's run)       106.8      531.6      75.2       -30.7
+tree repair judged by skew, 4 rounds           110.2      533.8      73.5       -70.4
+skew limit 35 ps and the repair above          114.6      528.7      71.0       0
+no BUFx4 in the tree                           112.0      588.9      73.6       0
+slew aim 25 ps                                 121.1      593.3      73.4       -38.8
+branches sized to the median, placement        109.2      535.0      69.5       0
+branches sized to the median, global routes    111.7      536.1      78.2       0
+early leaves smaller, loaded BUFx4 larger      106.1      532.3      77.0       -12.1
+early leaves delayed to the 95th percentile    115.0      541.0      74.4       -46.2
+=============================================  =========  =========  =========  ========
+
+None of them meets 100 ps, and the flow's clock stage is left as it was.
+Balancing at the clock stage does not carry over to the routed layout:
+against the routed arrivals, the placement estimate reads 80 ps late and
+the global routes 53 ps late, with 4 to 5 ps of scatter a sink, and both
+place the tile pins up to 18 ps earlier, relative to the flops, than the
+routes do. The tree's own repair and a tighter limit did not lower the
+skew it reports (75 ps against the limit of 60 ps). The skew has to be
+balanced on the routed clock nets, or the tile pins and the few early
+and late branches above given delays of their own after routing.
+
+6. Not checked
 ==============
 
 The flow's own stage figures time the tiles by their views, not flat.
