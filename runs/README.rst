@@ -36,6 +36,7 @@ chains by leaf          clock tree      -1.5      -1.5      0.0                 
 chains by leaf          global route    -1.9      -1.9      3.0        0                2,764.5     tile_clock_route
 chains by leaf          routed          0.0       0.0       5.7                  0      2,781.7     tile_clock_route
 chains by leaf          sign-off        +14.6     0         +5.3                 0      2,755.4     tile_signoff_1
+rebuild, run 2          sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_2
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
 Area is the cell area with taps, from the stage summary, except in the
@@ -77,6 +78,7 @@ missed hold only       global      -39.6       -126.5    3.2        0           
 first route            routed      +0.7        0         3.1        0         6      108,258.3   tce_clock_route
 abutted SRAMs          routed      +12.1       0         3.1        0         0      108,364.5   tce_clock_route
 final, tile routed     routed      +2.8        0         3.1        0         0      108,289.1   tce_signoff_1
+rebuild, run 2         sign-off    +4.6        0         +0.6                 0      108,289.1   signoff_2
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
