@@ -888,8 +888,9 @@ um, each on the nearest strap of its rail, which gives 78 VDD and 65 VSS feed
 points on the placed outline. The static IR-drop limit of 3% per rail is shared
 out, because the drops of the two levels add, as 1% inside the tile (7 mV at 0.7
 V) and 2% at the top (14 mV). Each SRAM is assumed to draw 5 mW, 100 mW for all
-20, and the standard-cell power comes from the workload's activity. The drop
-itself is to be measured on the routed layout.
+20, and the standard-cell power comes from the workload's activity. On the
+routed layouts the sign-off run reads 0.33% inside the tile and 1.76% at the
+top.
 
 12. Scan
 ========
@@ -1237,6 +1238,14 @@ the Nihal-TCE Design Review). At the hold check the SRAM's 50 ps hold and 10 ps
 of hold uncertainty, together with this window, exceed the clock to output and
 wire of a short path into an SRAM, which is why the write-data inputs need about
 three delay cells (Section 16.3).
+
+The routed macro does not yet meet this window. Its sinks arrive from about 447
+to 506 ps at SS, and the own clock check reads 106.8 ps with the derates, against
+the limit of 100 ps. The tiles' own flops, between about 154 and 188 ps behind
+their clock pins, take about 83 ps of the window by themselves, and the early
+arrival at each pin stands 16 to 23 ps ahead of the late one, so the top's own
+sinks are left about 17 ps where they now spread over 43 ps. The miss is an open
+item of the sign-off.
 
 16.10 Credit timing margin
 --------------------------
