@@ -32,6 +32,12 @@ module tce_tb;
   localparam real         MIN_MACS_PER_CYCLE    = 250.0;
   localparam real         MIN_SPARSE_EFFICIENCY = 95.0;
 
+  // A row token needs both credits, so it waits for the phase U write of block
+  // column W-2. Its first export then shows in exp_valid five cycles later, and
+  // the phase U write of block column W-1 comes six cycles after that of W-2
+  // instead of four.
+  localparam int          ROW_CHANGE_CYCLES     = 2;
+
   // Core reset latencies in clk edges, and BUSY's tail in hclk cycles
   localparam int          READY_RESET_EDGE  = 4;
   localparam int          RESULT_RESET_EDGE = 5;
@@ -257,6 +263,7 @@ module tce_tb;
   int           layer_rows = 1;
   int           layer_columns = 1;
   longint       results_received = 0;
+  longint       beat_cycle [0:MAX_RESULTS-1];
   longint       done_cycle = -1;
   realtime      done_time = 0.0;
   bit           layer_running = 1'b0;
@@ -420,6 +427,7 @@ module tce_tb;
           if (seen_last !== expected[512])
             fail($sformatf("layer %0d beat %0d: res_tlast %b, expected %b", tag >> 16, tag & 12'hFFF,
                            seen_last, expected[512]));
+          beat_cycle[layer_beat % MAX_RESULTS] = cycle;
           layer_beat++;
           if (expected[512]) begin
             done_cycle = cycle;
@@ -1059,6 +1067,44 @@ module tce_tb;
     $display("FIGURE sparse_efficiency_pct %0.3f", efficiency);
     $display("FIGURE sparse_cycles %0d", cycles);
     $display("FIGURE sparse_planned_cycles %0d", case_planned);
+
+    // bank-rate schedule, row by row
+    run_case("shape_15x15x1");
+    check_row_schedule();
+  endtask
+
+  // A layer of one channel with every activation nonzero runs at the bank
+  // rate, so with act_ offered and res_tready high in every cycle each row
+  // takes exactly its planned cycles, one per result beat, plus the row change.
+  // The last row has two blocks per export.
+  task automatic check_row_schedule();
+    int     row_beats;
+    int     first;
+    longint planned;
+    longint measured;
+    if (case_channels != 1 || case_nonzero != case_rows * case_columns || case_columns < 2
+        || act_mode != OFFER_FULL || ready_mode != OFFER_FULL)
+      fail($sformatf("bench: layer %s is not run at the bank rate", case_name));
+    row_beats = 4 * (case_columns + 1);
+    for (int y = 0; y < case_rows; y++) begin
+      first = y * row_beats;
+      if (y < case_rows - 1) begin
+        planned  = row_beats;
+        measured = beat_cycle[first + row_beats] - beat_cycle[first];
+      end else begin
+        planned  = 2 * row_beats;
+        measured = beat_cycle[case_results - 1] - beat_cycle[first] + 1;
+      end
+      if (measured != planned + ROW_CHANGE_CYCLES)
+        fail($sformatf("layer %s row %0d: %0d cycles from its first result beat, expected %0d planned + %0d",
+                       case_name, y, measured, planned, ROW_CHANGE_CYCLES));
+    end
+    measured = beat_cycle[case_results - 1] - beat_cycle[0] + 1;
+    if (measured != case_planned + case_rows * ROW_CHANGE_CYCLES)
+      fail($sformatf("layer %s: result beats span %0d cycles, expected %0d planned + %0d", case_name, measured,
+                     case_planned, case_rows * ROW_CHANGE_CYCLES));
+    $display("schedule of %s: %0d result beats in %0d cycles, %0d planned", case_name, case_results, measured,
+             case_planned);
   endtask
 
   // ---------------------------------------------------------------------------
