@@ -88,3 +88,10 @@ min = 250.0
 [[goal]]
 figure = "bench_sparse_efficiency_pct"
 min = 95.0
+
+# Outline: two tile rows at the tile's 58% outline, 10 um channels and a
+# spine of one SRAM height give about 291 um north to south; about 2:1
+# gives about 582 um west to east
+[[goal]]
+figure = "die_area_um2"
+max = 175000.0

@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline: 58% utilization of the synthesized cells with their scan twins
+# (2,541 um2 at 12 channels per group) gives a core of about 4,380 um2 and a
+# die of about 4,660 um2 with its edge margin
+[[goal]]
+figure = "die_area_um2"
+max = 4760.0
