@@ -164,3 +164,61 @@ The findings and their cover are listed below.
 |       |                                      |          | before the reset from the first  |                                  |
 |       |                                      |          | transfer after it.               |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+2. Floorplan review
+===================
+
+The floorplan of Section 10, with all 20 SRAMs in the spine, was reviewed in
+the same way against the requirements alone. The findings and their cover are
+listed below.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-17 | The clock window was not split       | High     | Both levels get a clock balance  | The flat clock check             |
+|       | between the tile and the top. Tile   |          | stage on the routed database     | ``clock_skew_ss`` on the routed  |
+|       | flops sit 154 to 188 ps behind their |          | that moves each group of sinks   | levels.                          |
+|       | pin, so with the derates a tile      |          | into the window by its driver's  |                                  |
+|       | alone takes about 81 ps of the 100   |          | size and threshold flavor, or a  |                                  |
+|       | ps skew limit, and the routed macro  |          | delay cell ahead of it. The top  |                                  |
+|       | read 106.8 ps on the first floorplan |          | counts each tile's earliest and  |                                  |
+|       | and 120 ps on this one.              |          | latest flop. Section 13 gives    |                                  |
+|       |                                      |          | the split.                       |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-18 | The outline's stacks were said to be | Medium   | The first column and the die are | The floorplan check ``tile pins  |
+|       | rounded to whole sites, but 33.016   |          | rounded, and the text now says   | on tracks`` on the placed top    |
+|       | um and 66.052 um are not, so tiles 1 |          | so. The tile pitch keeps every   | (every M5 pin of all 16 tiles),  |
+|       | to 7 might sit off the top's M5      |          | tile pin on a track.             | and sign-off DRC and routing of  |
+|       | tracks, and SRAM pins off the M4     |          |                                  | the SRAM pins.                   |
+|       | grid.                                |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-19 | The weight buses reach 200 to 250 um | Low      | Figures corrected in Section 10. | Sign-off setup at SS on the      |
+|       | to the farther of their columns, not |          | Storing each kernel word in the  | routed top.                      |
+|       | 170 um, and each weight gap faces    |          | SRAM of its own column pair      |                                  |
+|       | 532 SRAM pins, not a few nets.       |          | would shorten the buses, but     |                                  |
+|       |                                      |          | changes the frozen RTL, and the  |                                  |
+|       |                                      |          | path fits the cycle.             |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-20 | Hold repair was sized at SS only.    | Low      | The flow repairs hold at SS and  | Sign-off hold at FF and SS on    |
+|       | The SRAM's 50 ps hold stays 50 ps at |          | FF with both corners loaded, on  | the routed top.                  |
+|       | FF while the flops get faster, so FF |          | the global routes and again on   |                                  |
+|       | binds.                               |          | the extracted routes. The cell   |                                  |
+|       |                                      |          | count of the routed run replaces |                                  |
+|       |                                      |          | the estimate.                    |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-21 | The budget's wire figures fall below | Low      | None in the budget, which is an  | Sign-off setup at SS and the     |
+|       | the geometry: the hold register to   |          | estimate. The routed layout is   | flat timing check on the routed  |
+|       | ``res_`` runs up to about 675 um,    |          | timed as built.                  | levels.                          |
+|       | and ``exp_data`` up to about 120 um  |          |                                  |                                  |
+|       | in columns 1 and 5. Sections 16.7    |          |                                  |                                  |
+|       | and 16.8 also use different clock-   |          |                                  |                                  |
+|       | to-output and wire constants.        |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-22 | The spine's remainder was given as   | Low      | Corrected in Section 16.4.       | None needed.                     |
+|       | 0.43 um. It is 0.128 um.             |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-23 | The feed-point counts of Section 11  | Low      | 72 VDD and 55 VSS points on the  | Sign-off ``ir`` on the routed    |
+|       | were those of the earlier 649.5 um   |          | 581.472 um outline, in the sign- | top.                             |
+|       | outline.                             |          | off configuration and Section    |                                  |
+|       |                                      |          | 11.                              |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

@@ -765,72 +765,93 @@ after ``req_h`` rises, so it is stable when captured.
 10. Floorplan
 =============
 
-The outline is 650.808 x 291.330 um, 2.23:1, with the long axis west to east. A
-spine from west to east holds the banks, the sequencer and the top's bus
-repeaters, and the tiles sit in two rows of eight on either side of it. The
+The outline is 581.472 x 290.79 um (169,086 um², 2.00:1), with the long axis
+west to east. A spine from west to east holds all 20 SRAMs, the banks'
+read-modify-write logic, the sequencer and the top's bus repeaters, and the
+tiles sit in two rows of eight on either side of it. A narrow strip at the west
+edge holds the port logic, and a strip at the east edge the result stream. The
 floorplan script computes every position from the tile and SRAM views, so the
-outline follows the tile's size. The figures here are those of the placed top,
-which used a tile view of 56.214 x 83.43 um. The tile as last synthesized
-measures 56.052 x 83.16 um (Section 16.2), which shortens the die to about 649.5
-x 290.8 um at the next floorplan. The regions are listed below.
+outline follows the tile's size. The regions are listed below.
 
 +------------+------------------------------+------------------+------------------------------------------------+
 | Region     | Content                      | Size             | Placement                                      |
 +============+==============================+==================+================================================+
-| West end   | Pins, register file, feeder, | 101.056 um wide, | Weight SRAMs upright in the spine band as two  |
-|            | weight loader, core control, | full height      | facing pairs, SRAMs 0 and 2 in MY and 1 and 3  |
-|            | reset synchronizer, four     |                  | in R0, each pair's pin edges facing a 16 um    |
-|            | weight SRAMs                 |                  | gap for the loader logic. SRAM 3 stands back   |
-|            |                              |                  | to back with bank 0.                           |
+| West strip | Pins, register file, feeder, | 33.016 um wide,  | Held there during global placement. The token  |
+|            | weight loader's input and    | full height      | and weight bus registers are left free.        |
+|            | read control, core control,  |                  |                                                |
+|            | reset synchronizer           |                  |                                                |
 +------------+------------------------------+------------------+------------------------------------------------+
-| Spine      | 16 banks with their          | 529.712 um by    | In tile column t the bank of tile t in MY at   |
-|            | read-modify-write logic and  | 100.15 um        | the column's west end and the bank of tile t + |
-|            | hold registers, sequencer at |                  | 8 in R0 at its east end, pin edges facing the  |
-|            | mid-length, bus repeaters    |                  | logic between them.                            |
+| Spine      | 16 banks and 4 weight SRAMs  | 528.416 um by    | Ten facing pairs back to back, west to east:   |
+|            | in ten facing pairs, the     | 100.15 um        | bank pairs 0 and 1, weight pair 0 (SRAMs 0 and |
+|            | banks' read-modify-write     |                  | 1), bank pairs 2 to 5, weight pair 1 (SRAMs 2  |
+|            | logic and hold registers,    |                  | and 3), bank pairs 6 and 7. Bank pair c holds  |
+|            | sequencer at mid-length,     |                  | the banks of tiles c and c + 8. In each pair   |
+|            | bus repeaters                |                  | the west SRAM is in MY and the east one in R0, |
+|            |                              |                  | so both pin edges face the logic between them. |
 +------------+------------------------------+------------------+------------------------------------------------+
 | North row  | Tiles 0 to 7                 | Eight tiles of   | Orientation R0, pin edge facing south to the   |
-|            |                              | 56.214 x 83.43   | spine.                                         |
+|            |                              | 56.052 x 83.16   | spine.                                         |
 |            |                              | um               |                                                |
 +------------+------------------------------+------------------+------------------------------------------------+
 | South row  | Tiles 8 to 15                | Eight tiles of   | Orientation MX, pin edge facing north to the   |
-|            |                              | 56.214 x 83.43   | spine.                                         |
+|            |                              | 56.052 x 83.16   | spine.                                         |
 |            |                              | um               |                                                |
 +------------+------------------------------+------------------+------------------------------------------------+
-| East end   | Skid buffer and ``res_``     | 20.04 um wide,   | Against the east edge.                         |
+| East strip | Skid buffer and ``res_``     | 20.04 um wide,   | Held there during global placement.            |
 |            | output register              | full height      |                                                |
 +------------+------------------------------+------------------+------------------------------------------------+
 
-The outline is built up from the stacks below, each rounded up to whole sites
-(0.054 um) and rows (0.27 um).
+The outline is built up from the stacks below. The first tile column and the
+die's width are rounded up to whole sites (0.054 um) and the die's height to
+whole rows (0.27 um), and the tile pitch is the tile's width and the channel.
 
 +----------------+------------------------------------------------------------------------+------------+
 | Direction      | Stack                                                                  | Total      |
 +================+========================================================================+============+
-| South to north | 2.16 um edge margin, 83.43 um south tile row, 10 um channel, 100.15 um | 291.33 um  |
-|                | spine, 10 um channel, 83.43 um north tile row, 2.16 um edge margin     |            |
+| South to north | 2.16 um edge margin, 83.16 um south tile row, 10 um channel, 100.15 um | 290.79 um  |
+|                | spine, 10 um channel, 83.16 um north tile row, 2.16 um edge margin     |            |
 +----------------+------------------------------------------------------------------------+------------+
-| West to east   | 101.056 um west end (2.16 um margin, four SRAMs of 16.72 um, two 16 um | 650.808 um |
-|                | gaps), eight tile columns of 66.214 um (56.214 um tile and 10 um       |            |
-|                | channel, the first and last half channel inside the spine), 20.04 um   |            |
-|                | east end                                                               |            |
+| West to east   | 33.016 um west strip, eight tile columns of 66.052 um (56.052 um tile  | 581.472 um |
+|                | and 10 um channel, the first and last half channel inside the spine),  |            |
+|                | 20.04 um east strip                                                    |            |
 +----------------+------------------------------------------------------------------------+------------+
+
+The SRAM is 16.72 um wide and 84 um high, so the 20 SRAMs take 334.4 um of the
+spine's 528.416 um. Each weight pair keeps a 14 um gap, which the 532
+signal pins of its two SRAMs face, and the eight bank pairs share the rest,
+20.736 um each after rounding to sites. A bank pair's gap is 20.736 x 84 um (1,742 um²) for
+the read-modify-write logic of two banks, about 100 um² of bank cells in the
+routed top of the earlier floorplan and a few hundred with the hold buffers,
+and the strips of 8 um above and below the SRAMs and the 10 um channels add
+room for the bus repeaters. The weight pairs stand between tile columns 1 and 2
+and between columns 5 and 6. Weight bus s feeds the tiles of columns s and s +
+4, so each bus runs from its pair's gap about 200 to 250 um west or east to
+the farther of its two columns, where the old west end needed up to 530 um. With the two weight
+pairs among them, bank pair c is centred within 18 um of tile column c, and
+every bank lies within half a column pitch (33 um) of its tile's edges. The
+loader's write data and address run from its input register in the west strip
+to the four weight SRAMs, at most about 420 um on M6 and M7, which is one cycle
+at SS with more than half the cycle to spare by the wire figures of Section
+16.7.
+
+The die area stays under the limit of 175,000 um². Two tile rows, the 10 um
+channels and a spine of one SRAM height give 290.79 um north to south. The
+tile columns take 528.416 um west to east, and the strips 53 um, which gives
+the 2.00:1 outline. The west strip is sized for its pins, not its cells: its
+units take about 260 um² of its 9,400 um² of rows at placement.
 
 Channels between tiles and between the tile rows and the spine are 10 um, within
 the limit of 12 um. The edge margin keeps the tile rows off the north and south
 edges, because the pin placer finds no pin slot on an edge that a macro touches.
 The SRAM pins lie on the SRAM's west edge on M4 in R0, and MY moves them to its
-east edge. No standard-cell rows lie under the tiles or west of SRAM 0. During
-global placement the west-end units, the result stream and the sequencer are
-held in regions at the two ends and over the backs of the middle banks, and the
-regions are then removed for port buffering and repair. The token and weight bus
-registers are left free, so that they settle along the spine.
+east edge. No standard-cell rows lie under the tiles. During global placement
+the west-strip units, the result stream and the sequencer are held in regions
+at the two ends and over the backs of the middle banks (bank pairs 3 and 4),
+and the regions are then removed for port buffering and repair.
 
-The floorplan departs from the plan's draft of about 600 by 290 um in two
-places. The west end is 101 um wide instead of 80 um, because the four weight
-SRAMs side by side take 66.9 um before any room for their pins, and each facing
-pair needs a gap for the loader logic between its pins. The channels are 10 um
-instead of 6.5 um and 6 um. Together these lengthen the die by 51 um while its
-height stays near 291 um, which gives 2.23:1 instead of about 2:1.
+An earlier floorplan put the four weight SRAMs side by side in a 101 um west
+end. It measured 649.512 x 290.79 um (2.23:1), and the north and south corners
+of its west end, about a tenth of the die, held no cells.
 
 The pins are placed on the edges below. Each west interface sits next to the
 unit it feeds, and ``clk`` sits on the spine's centre line, between two M6
@@ -884,13 +905,13 @@ listed below.
 The supply enters at feed points on the M9 straps, on a 50 um grid for each
 rail, which stands in for the chip's bump grid. The VDD points stand at (25 +
 50i, 25 + 50j) um and the VSS points half a pitch away at (50 + 50i, 50 + 50j)
-um, each on the nearest strap of its rail, which gives 78 VDD and 65 VSS feed
-points on the placed outline. The static IR-drop limit of 3% per rail is shared
+um, each on the nearest strap of its rail, which gives 72 VDD and 55 VSS feed
+points on the 581.472 um outline. The static IR-drop limit of 3% per rail is shared
 out, because the drops of the two levels add, as 1% inside the tile (7 mV at 0.7
 V) and 2% at the top (14 mV). Each SRAM is assumed to draw 5 mW, 100 mW for all
-20, and the standard-cell power comes from the workload's activity. On the
-routed layouts the sign-off run reads 0.33% inside the tile and 1.76% at the
-top.
+20, and the standard-cell power comes from the workload's activity. The drop
+of each routed level is read by its sign-off run (Section 16 and the runs'
+records give the figures).
 
 12. Scan
 ========
@@ -1069,16 +1090,15 @@ before clock tree synthesis and hold repair, against the estimate of about
 16.4 Spine and tile columns
 ---------------------------
 
-The SRAM is 16.72 um wide and 84 um high. A tile column is 66.214 um, the tile
-and a 10 um channel. The bank of the north tile stands at the column's west end
-in MY and the bank of the south tile at its east end in R0, each 5 um outside
-the tile's edge, so the banks of neighbouring columns stand back to back under
-the channel between their tiles. Between the two pin edges of a column 32.77 um
-is left for the read-modify-write logic of both banks, under the middle of the
-tile. The spine is 100.15 um high, the 84 um SRAMs centred with about 8.1 um of
-rows above and below them for the bus repeaters, the sequencer's address and
-enable wires and the tile pin access. Placed, the spine's rows are 10.5% filled
-(3,690 um² of cells in 35,080 um² of rows) and the west end's 1.5%.
+The SRAM is 16.72 um wide and 84 um high. A tile column is 66.052 um, the tile
+and a 10 um channel. The spine under the eight columns is 528.416 um long and
+holds ten facing pairs of SRAMs back to back (Section 10): 334.4 um of SRAMs,
+two 14 um gaps for the weight pairs and eight gaps of 20.736 um for the bank
+pairs, with the 0.128 um left over split between the spine's two ends. The spine
+is 100.15 um high, the 84 um SRAMs centred with about 8.1 um of rows above and
+below them for the bus repeaters, the sequencer's address and enable wires and
+the tile pin access. Placed, the spine's rows are 11.6% filled (3,287 um² of
+cells in 28,298 um² of rows) and the west strip's 2.7% (255 um² in 9,423 um²).
 
 16.5 East end
 -------------

@@ -349,6 +349,7 @@ def check_tile_tracks(report, design, macros):
 
 def check_banks(report, design, macros, tiles, plan):
     spine = plan["spine"]
+    pitch = tiles[1][0] - tiles[0][0]
     bad_place, bad_face = [], []
     for column in range(COLUMNS):
         names = (bank_name(column), bank_name(column + COLUMNS))
@@ -357,21 +358,26 @@ def check_banks(report, design, macros, tiles, plan):
             report.check("banks", False, f"{names[0]} or {names[1]} is missing or unplaced")
             return
         tile = tiles[column]
-        reach = (tile[0] - CHANNEL_MAX / 2, spine[1], tile[2] + CHANNEL_MAX / 2, spine[3])
+        reach = (tile[0] - pitch / 2, spine[1], tile[2] + pitch / 2, spine[3])
         upright = all(design["components"][name]["orient"] in ("N", "FN") for name in names)
         if not upright or not all(inside(box[:2], reach) and inside(box[2:], reach) for box in boxes):
             bad_place.append(column)
-        west, east = sorted(names, key=lambda name: placed_box(design, macros, name)[0])
-        west_pins, west_back = pin_edge_x(design, macros, west)
-        east_pins, east_back = pin_edge_x(design, macros, east)
-        if not (west_back < west_pins <= east_pins < east_back):
+        if not facing(design, macros, *names):
             bad_face.append(column)
     report.check("banks under tiles", not bad_place,
-                 "banks t and t+8 upright in the spine under tile column t" if not bad_place
-                 else f"columns {bad_place} have a bank outside their column or turned")
+                 "banks t and t+8 upright in the spine within half a column of tile column t" if not bad_place
+                 else f"columns {bad_place} have a bank beyond half a column of its tile, or turned")
     report.check("bank pin edges", not bad_face,
                  "the two banks of each column face the logic between them" if not bad_face
                  else f"columns {bad_face} have a bank whose pins face away from the logic")
+
+
+def facing(design, macros, first, second):
+    """Whether two SRAMs stand side by side with their pin edges facing."""
+    west, east = sorted((first, second), key=lambda name: placed_box(design, macros, name)[0])
+    west_pins, west_back = pin_edge_x(design, macros, west)
+    east_pins, east_back = pin_edge_x(design, macros, east)
+    return west_back < west_pins <= east_pins < east_back
 
 
 def check_weight_srams(report, design, macros, plan):
@@ -380,20 +386,15 @@ def check_weight_srams(report, design, macros, plan):
     if None in boxes:
         report.check("weight SRAMs", False, "a weight SRAM is missing or unplaced")
         return
-    west = plan["west_end"]
-    in_west = all(inside(box[:2], west) and inside(box[2:], west) for box in boxes)
-    in_row = len({round(box[1], 3) for box in boxes}) == 1 and all(
-        boxes[sram][0] < boxes[sram + 1][0] for sram in range(3))
-    report.check("weight SRAM row", in_west and in_row,
-                 "side by side in index order at the west end" if in_west and in_row
-                 else "not side by side in index order inside the west end")
-    facing = True
-    for first in (0, 2):
-        first_pins, first_back = pin_edge_x(design, macros, names[first])
-        second_pins, second_back = pin_edge_x(design, macros, names[first + 1])
-        facing &= first_back < first_pins <= second_pins < second_back
-    report.check("weight SRAM pin edges", facing,
-                 "pairs 0-1 and 2-3 face the loader logic between them" if facing
+    spine = plan["spine"]
+    in_spine = all(inside(box[:2], spine) and inside(box[2:], spine) for box in boxes)
+    in_order = all(boxes[sram][0] < boxes[sram + 1][0] for sram in range(3))
+    report.check("weight SRAMs in spine", in_spine and in_order,
+                 "in the spine in index order" if in_spine and in_order
+                 else "not inside the spine in index order")
+    pairs = all(facing(design, macros, names[first], names[first + 1]) for first in (0, 2))
+    report.check("weight SRAM pin edges", pairs,
+                 "pairs 0-1 and 2-3 face the loader logic between them" if pairs
                  else "a weight SRAM's pins face away from its partner")
 
 

@@ -148,13 +148,7 @@ sources.VDD = [
     ["M9", 575.0, 125.0],
     ["M9", 575.0, 175.0],
     ["M9", 575.0, 225.0],
-    ["M9", 575.0, 275.0],
-    ["M9", 625.0, 25.0],
-    ["M9", 625.0, 75.0],
-    ["M9", 625.0, 125.0],
-    ["M9", 625.0, 175.0],
-    ["M9", 625.0, 225.0],
-    ["M9", 625.0, 275.0]
+    ["M9", 575.0, 275.0]
 ]
 sources.VSS = [
     ["M9", 50.0, 50.0],
@@ -211,12 +205,7 @@ sources.VSS = [
     ["M9", 550.0, 100.0],
     ["M9", 550.0, 150.0],
     ["M9", 550.0, 200.0],
-    ["M9", 550.0, 250.0],
-    ["M9", 600.0, 50.0],
-    ["M9", 600.0, 100.0],
-    ["M9", 600.0, 150.0],
-    ["M9", 600.0, 200.0],
-    ["M9", 600.0, 250.0]
+    ["M9", 550.0, 250.0]
 ]
 
 # Faults of the plan's first draft, each caught by a run of the testbench

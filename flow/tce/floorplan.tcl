@@ -44,15 +44,12 @@ set row_height [microns [$row_site getHeight]]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# West to east: the weight SRAMs in two facing pairs, eight tile columns
-# over the banks, and the result stream. The banks of neighbouring columns
-# stand back to back under the channel between their tiles, so that the
-# read-modify-write logic of a column lies under the middle of its tile.
-# North to south: a tile row, the spine, a tile row, with the edge margin
-# outside each row because the pin placer finds no slot on an edge that a
-# macro touches.
+# West to east: a strip for the port logic, eight tile columns, and the
+# result stream. The spine under the tile columns holds all 20 SRAMs in ten
+# facing pairs, eight bank pairs and two weight pairs. North to south: a
+# tile row, the spine, a tile row, with the edge margin outside each row
+# because the pin placer finds no slot on an edge that a macro touches.
 set column_pitch [expr {$tile_width + $channel}]
-set west_width   [expr {$edge_margin + 4 * $sram_width + 2 * $loader_gap}]
 set first_tile_x [snap_up [expr {$west_width + $channel / 2}] $site_width]
 set spine_x0     [expr {$first_tile_x - $channel / 2}]
 set spine_x1     [expr {$first_tile_x + 7 * $column_pitch + $tile_width + $channel / 2}]

@@ -21,40 +21,35 @@ for {set column 0} {$column < 8} {incr column} {
 }
 
 # ----------------------------------------------------------------------------
-# Accumulator banks
+# SRAM pairs along the spine
 # ----------------------------------------------------------------------------
-# The two banks of a column stand upright with their pin edges facing the
-# read-modify-write logic under the tile. The bank of the north tile is
-# mirrored to bring its pins east, and the bank of the south tile keeps
-# them west. Banks of neighbouring columns stand back to back under the
-# channel between the tiles.
-for {set column 0} {$column < 8} {incr column} {
-    set x [tile_x $column]
-    place_by_name "g_bank\[$column\].u_bank.u_sram.u_macro" \
-        [expr {$x - $channel / 2}] $sram_y MY
-    place_by_name "g_bank\[[expr {$column + 8}]\].u_bank.u_sram.u_macro" \
-        [expr {$x + $tile_width + $channel / 2 - $sram_width}] $sram_y R0
-}
+# Each pair stands upright with its two pin edges facing the logic between
+# them: the west SRAM mirrored to bring its pins east, the east one as drawn.
+# Pairs stand back to back from the west end of the spine to the east end.
+# The two weight pairs sit between columns 1 and 2 and between columns 5
+# and 6, where each weight bus reaches its two columns (c and c + 4) in
+# about 170 um and no bank moves more than half a column from its tile.
+# The bank pairs share what the weight pairs leave of the spine.
+set pair_order {bank 0 bank 1 weight 0 bank 2 bank 3 bank 4 bank 5 weight 1 bank 6 bank 7}
+set spine_length [expr {$spine_x1 - $spine_x0}]
+set bank_gap [expr {floor(($spine_length - 20 * $sram_width - 2 * $weight_gap) / 8 / $site_width) * $site_width}]
+set slack_x  [expr {$spine_length - 20 * $sram_width - 2 * $weight_gap - 8 * $bank_gap}]
+puts [format "floorplan: bank pair gap %.3f um, weight pair gap %.3f um" $bank_gap $weight_gap]
 
-# ----------------------------------------------------------------------------
-# Weight SRAMs
-# ----------------------------------------------------------------------------
-# Two facing pairs side by side at the west end of the spine, SRAM 3 back
-# to back with bank 0. The pairs are counted from bank 0, because a sliver
-# between the two backs, left by snapping the tiles to the sites, hems in
-# the wires along it.
-set pair_width [expr {2 * $sram_width + $loader_gap}]
-set west_start [expr {$spine_x0 - 2 * $pair_width}]
-for {set sram 0} {$sram < 4} {incr sram} {
-    set pair [expr {$sram / 2}]
-    if {$sram % 2 == 0} {
-        set x [expr {$west_start + $pair * $pair_width}]
-        set orientation MY
+set pair_x [expr {$spine_x0 + $slack_x / 2}]
+foreach {kind index} $pair_order {
+    if {$kind eq "bank"} {
+        set west_sram "g_bank\[$index\].u_bank.u_sram.u_macro"
+        set east_sram "g_bank\[[expr {$index + 8}]\].u_bank.u_sram.u_macro"
+        set gap $bank_gap
     } else {
-        set x [expr {$west_start + $pair * $pair_width + $sram_width + $loader_gap}]
-        set orientation R0
+        set west_sram "u_loader.g_sram\[[expr {2 * $index}]\].u_sram.u_macro"
+        set east_sram "u_loader.g_sram\[[expr {2 * $index + 1}]\].u_sram.u_macro"
+        set gap $weight_gap
     }
-    place_by_name "u_loader.g_sram\[$sram\].u_sram.u_macro" $x $sram_y $orientation
+    place_by_name $west_sram $pair_x $sram_y MY
+    place_by_name $east_sram [expr {$pair_x + $sram_width + $gap}] $sram_y R0
+    set pair_x [expr {$pair_x + 2 * $sram_width + $gap}]
 }
 
 foreach inst [$block getInsts] {
@@ -68,7 +63,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # No standard cell goes into the tile rows: the pieces between the tiles
 # are too short for taps, and the tiles take their pins from the spine
-# side. The strip between SRAM 0 and the west edge is left out likewise.
+# side.
 proc remove_rows {x0 y0 x1 y1} {
     set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
     lassign $box left bottom right top
@@ -96,4 +91,3 @@ proc remove_rows {x0 y0 x1 y1} {
 }
 remove_rows $spine_x0 0 $spine_x1 [expr {$south_row_y + $tile_height}]
 remove_rows $spine_x0 $north_row_y $spine_x1 $die_height
-remove_rows 0 $sram_y $edge_margin [expr {$sram_y + $sram_height}]

@@ -14,7 +14,8 @@ set tile_master   tce_tile
 set sram_master   fakeram_256x128
 set channel       10.0
 set spine_height  100.0
-set loader_gap    16.0
+set west_width    33.0
+set weight_gap    14.0
 set east_width    20.0
 set edge_margin   2.16
 set macro_halo    2.0
