@@ -19,6 +19,7 @@ TCE_TILE_VIEWS    ?= $(BUILD)/tce_tile/views
 TCE_TILE_LEF      ?= $(TCE_TILE_VIEWS)/tce_tile.lef
 TCE_TILE_LIB      ?= $(TCE_TILE_VIEWS)/tce_tile_ss.lib
 TCE_TILE_LIB_FF   ?= $(TCE_TILE_VIEWS)/tce_tile_ff.lib
+TCE_TILE_CLOCK    ?= $(TCE_TILE_VIEWS)/tce_tile_ss.clock
 TCE_MACRO_LEFS    := $(KIT_DIR)/lef/fakeram_256x128.lef $(TCE_TILE_LEF)
 TCE_MACRO_LIBS_SS := $(KIT_LIB)/fakeram_256x128.lib $(TCE_TILE_LIB)
 TCE_MACRO_LIBS_FF := $(KIT_LIB)/fakeram_256x128.lib $(TCE_TILE_LIB_FF)
@@ -33,7 +34,7 @@ TCE_VIEWS        := $(addprefix $(TCE)/views/tce,.lef .gds .v .sdc) \
 tce_layout = $(call layout,$(1),$(2),FLOW_BUILD=$(TCE) SDC=$(TCE_SDC) \
     MACRO_LEFS='$(TCE_MACRO_LEFS)' MACRO_LIBS_SS='$(TCE_MACRO_LIBS_SS)' MACRO_LIBS_FF='$(TCE_MACRO_LIBS_FF)' $(3))
 
-.PHONY: top-synth top-floorplan top-place top-clock top-grt top-route top-final top-gds top-views top-scan-sim top-clock-check top-early top-signoff top-check ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-clock top-grt top-route top-eco top-final top-gds top-views top-scan-sim top-clock-check top-early top-signoff top-check ci-top top-clean
 
 top-synth:     $(TCE)/1_synth.v
 top-floorplan: $(TCE)/2_floorplan.odb
@@ -41,6 +42,7 @@ top-place:     $(TCE)/3_place.odb
 top-clock:     $(TCE)/4_clock.odb
 top-grt:       $(TCE)/5_1_grt.odb
 top-route:     $(TCE)/5_2_route.odb
+top-eco:       $(TCE)/5_4_eco.odb
 top-final:     $(TCE)/6_final.odb
 top-gds:       $(TCE)/6_final.gds
 top-views:     $(TCE_VIEWS)
@@ -65,16 +67,16 @@ $(TCE)/1_synth.v: $(TCE)/stamps/synth
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree, routing
 # ----------------------------------------------------------------------------
-# $(call tce_stage,name,previous output,script,other scripts)
+# $(call tce_stage,name,previous output,script,other inputs,variables)
 define tce_stage
 $(TCE)/stamps/$(1): $(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_VIEWS) FORCE
 	$$(call stamp,$(2) $(3) $(4) $(TCE_SCRIPTS) $(TCE_SDC) $(TCE_MACRO_VIEWS), \
-	    $$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE))
+	    $$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE) $(5))
 
 $(TCE)/$(1).odb: $(TCE)/stamps/$(1)
 	@mkdir -p $(TCE)/logs
 	@echo "stage $(1) of $(TCE_TOP), log $(TCE)/logs/$(1).log"
-	@$$(call tce_layout,$(3),$(TCE)/logs/$(1).log,NETLIST=$(TCE)/1_synth.v STAGE_IN=$(2))
+	@$$(call tce_layout,$(3),$(TCE)/logs/$(1).log,NETLIST=$(TCE)/1_synth.v STAGE_IN=$(2) $(5))
 	$$(call clean_log,$(TCE)/logs/$(1).log,$$(LAYOUT_LOG_FAILURES))
 endef
 
@@ -84,7 +86,10 @@ $(eval $(call tce_stage,3_place,$(TCE)/2_floorplan.odb,$(TCE_FLOW)/place.tcl,$(T
 $(eval $(call tce_stage,4_clock,$(TCE)/3_place.odb,$(TCE_FLOW)/clock.tcl))
 $(eval $(call tce_stage,5_1_grt,$(TCE)/4_clock.odb,$(TCE_FLOW)/global_route.tcl))
 $(eval $(call tce_stage,5_2_route,$(TCE)/5_1_grt.odb,$(TCE_FLOW)/route.tcl))
-$(eval $(call tce_stage,6_final,$(TCE)/5_2_route.odb,$(TCE_FLOW)/final.tcl))
+$(eval $(call tce_stage,5_3_balance,$(TCE)/5_2_route.odb,$(TCE_FLOW)/eco.tcl, \
+    $(TCE_TILE_CLOCK) $(TCE_FLOW)/clock_balance.tcl,ECO_PART=clock TILE_CLOCK=$(TCE_TILE_CLOCK)))
+$(eval $(call tce_stage,5_4_eco,$(TCE)/5_3_balance.odb,$(TCE_FLOW)/eco.tcl,,ECO_PART=timing))
+$(eval $(call tce_stage,6_final,$(TCE)/5_4_eco.odb,$(TCE_FLOW)/final.tcl))
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -29,13 +29,4 @@ run_hook routed_hold
 set antennas [check_antennas -report_file [file join [reports_dir] 5_2_route.antenna.rpt]]
 puts "antenna violations: $antennas"
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Plain fillers only, because decap cells placed after routing can break the
-# spacing to wires on M1.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 save_stage 5_2_route

@@ -16,7 +16,7 @@ TILE_CHAINS        := $(TILE)/4_clock.chains
 # Variables of every layout session of the tile
 tile_layout = $(call layout,$(1),$(2),FLOW_BUILD=$(TILE) SDC=$(TILE_SDC) $(3))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-grt tile-route tile-final tile-gds \
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-grt tile-route tile-eco tile-final tile-gds \
         tile-views tile-equivalence tile-scan-sim tile-early tile-check tile-signoff ci-tile tile-clean
 
 TILE_CORNERS := ss tt ff
@@ -30,6 +30,7 @@ tile-place:     $(TILE)/3_place.odb
 tile-clock:     $(TILE)/4_clock.odb
 tile-grt:       $(TILE)/5_1_grt.odb
 tile-route:     $(TILE)/5_2_route.odb
+tile-eco:       $(TILE)/5_3_eco.odb
 tile-final:     $(TILE)/6_final.odb
 tile-gds:       $(TILE)/6_final.gds
 tile-views:     $(TILE_VIEWS)
@@ -53,16 +54,16 @@ $(TILE)/1_synth.v: $(TILE)/stamps/synth
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree, routing
 # ----------------------------------------------------------------------------
-# $(call tile_stage,name,previous output,script,other scripts)
+# $(call tile_stage,name,previous output,script,other inputs,variables)
 define tile_stage
 $(TILE)/stamps/$(1): $(2) $(3) $(4) $(TILE_SCRIPTS) $(TILE_SDC) FORCE
 	$$(call stamp,$(2) $(3) $(4) $(TILE_SCRIPTS) $(TILE_SDC), \
-	    $$(call tile_layout,$(3),$(TILE)/logs/$(1).log,NETLIST=$(TILE)/1_synth.v STAGE_IN=$(2)))
+	    $$(call tile_layout,$(3),$(TILE)/logs/$(1).log,NETLIST=$(TILE)/1_synth.v STAGE_IN=$(2) $(5)))
 
 $(TILE)/$(1).odb: $(TILE)/stamps/$(1)
 	@mkdir -p $(TILE)/logs
 	@echo "stage $(1) of $(TILE_TOP), log $(TILE)/logs/$(1).log"
-	@$$(call tile_layout,$(3),$(TILE)/logs/$(1).log,NETLIST=$(TILE)/1_synth.v STAGE_IN=$(2))
+	@$$(call tile_layout,$(3),$(TILE)/logs/$(1).log,NETLIST=$(TILE)/1_synth.v STAGE_IN=$(2) $(5))
 	@$$(call clean_log,$(TILE)/logs/$(1).log,$$(LAYOUT_LOG_FAILURES))
 endef
 
@@ -71,7 +72,8 @@ $(eval $(call tile_stage,3_place,$(TILE)/2_floorplan.odb,$(TILE_FLOW)/place.tcl)
 $(eval $(call tile_stage,4_clock,$(TILE)/3_place.odb,$(TILE_FLOW)/clock.tcl))
 $(eval $(call tile_stage,5_1_grt,$(TILE)/4_clock.odb,$(TILE_FLOW)/global_route.tcl))
 $(eval $(call tile_stage,5_2_route,$(TILE)/5_1_grt.odb,$(TILE_FLOW)/route.tcl))
-$(eval $(call tile_stage,6_final,$(TILE)/5_2_route.odb,$(TILE_FLOW)/final.tcl))
+$(eval $(call tile_stage,5_3_eco,$(TILE)/5_2_route.odb,$(TILE_FLOW)/eco.tcl))
+$(eval $(call tile_stage,6_final,$(TILE)/5_3_eco.odb,$(TILE_FLOW)/final.tcl))
 
 # The placement stitches the scan chains, and the clock stage orders them
 # anew by the leaves of the tree. Each writes its chain file.
@@ -107,6 +109,13 @@ $(TILE)/views/tce_tile_%.lib $(TILE)/views/tce_tile_%.spef: $(TILE)/stamps/views
 	@echo "timing view of $(TILE_TOP) at $*"
 	@$(call tile_layout,$(TILE_FLOW)/views.tcl,$(TILE)/logs/views_$*.log,STAGE_IN=$(TILE_VIEWS_OF) VIEW=$*)
 	@$(call clean_log,$(TILE)/logs/views_$*.log,$(LAYOUT_LOG_FAILURES))
+
+# Clock arrivals inside the tile, which the top's clock balance reads
+$(TILE)/views/tce_tile_%.clock: $(TILE)/views/tce_tile_%.spef $(TILE_FLOW)/clock_spread.tcl
+	@echo "clock spread of $(TILE_TOP) at $*"
+	@$(call tile_layout,$(TILE_FLOW)/clock_spread.tcl,$(TILE)/logs/clock_spread_$*.log, \
+	    STAGE_IN=$(TILE_VIEWS_OF) CORNER=$* SPEF=$< SPREAD_OUT=$@)
+	@$(call clean_log,$(TILE)/logs/clock_spread_$*.log,$(LAYOUT_LOG_FAILURES))
 
 $(TILE)/views/tce_tile.v: $(TILE)/stamps/views
 	@echo "netlist of $(TILE_TOP)"

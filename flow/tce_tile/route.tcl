@@ -29,15 +29,6 @@ set antennas [check_antennas -report_file [file join [reports_dir] 5_2_route.ant
 puts "antenna violations: $antennas"
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Plain fillers only, because decap cells placed after routing can break the
-# spacing to wires on M1.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
 save_stage 5_2_route
