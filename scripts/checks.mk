@@ -16,9 +16,10 @@ CHECKS_SDC_shift  := constraints/tce.shift.sdc
 CHECKS_BENCH      := tb/tce_tb.sv
 
 .PHONY: checks check-flat-timing check-clock-tree check-power check-vt-mix check-tile-floorplan \
-        check-reset checks-clean
+        check-reset check-decap checks-clean
 
-CHECK_TARGETS := check-flat-timing check-clock-tree check-power check-vt-mix check-tile-floorplan check-reset
+CHECK_TARGETS := check-flat-timing check-clock-tree check-power check-vt-mix check-tile-floorplan check-reset \
+                 check-decap
 
 # Every check runs, so that each figure is printed, and any miss fails the whole
 checks:
@@ -223,3 +224,17 @@ check-reset: $(CHECKS_MODELS)
 	( $(call check_reset,$(CHECKS_RESET)/netlists.f,tce_reset_tb,$(CHECKS_RESET)/netlists.log,reset_known_netlist) ) \
 	    || status=1; \
 	exit $$status
+
+# ============================================================================
+# 7. Decap capacitance of the top
+# ============================================================================
+# Each decap cell's supply capacitance is measured by circuit simulation of
+# the kit's extracted netlist at TT, and the placed cells are added up.
+CHECKS_DECAP := $(CHECKS)/decap
+
+check-decap:
+	$(call checks_need,$(CHECKS_TOP_DEF))
+	@mkdir -p $(CHECKS_DECAP)
+	@$(PYTHON) scripts/decap_capacitance.py $(CHECKS_DECAP)/capacitance.csv --work $(CHECKS_DECAP)/run \
+	    > $(CHECKS_DECAP)/capacitance.log 2>&1 || { tail -n 20 $(CHECKS_DECAP)/capacitance.log; exit 1; }
+	@$(PYTHON) scripts/decap_report.py --def $(CHECKS_TOP_DEF) --capacitance $(CHECKS_DECAP)/capacitance.csv
