@@ -20,7 +20,9 @@ help:
 	@echo "top:  top-synth top-floorplan top-place top-clock top-grt top-route top-final"
 	@echo "      top-gds top-views top-clock-check top-early top-check top-signoff ci-top top-clean"
 	@echo "ci:   runs $(CI_TARGETS) in turn (NUM_CORES=$(NUM_CORES))"
+	@echo "pictures: layout pictures of both levels from their GDS"
 	@echo "signoff: every level through sign-off and the own checks"
+	@echo "handoff: handoff handoff-check handoff-check-bad-view chip-timing chip-timing-bad handoff-clean"
 
 include tools/tools.mk
 
@@ -89,9 +91,30 @@ clean_log = ! grep -E '$(subst $(space),|,$(strip $(2)))' $(1) || { echo "$(1): 
 CI_TARGETS := ci-function
 
 include $(sort $(wildcard flow/*/block.mk))
+include flow/handoff.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+# doc/layout_top.png and runs/layout_tile.png are drawn from the GDS of each
+# level, with the signal layers only.
+KLAYOUT  ?= klayout
+KIT_LYP  := $(KIT_DIR)/KLayout/asap7.lyp
+comma    := ,
+TOP_SHOW  := M2 drawing=3060ff$(comma)M3 drawing=30c060$(comma)M4 drawing=ff4040
+TILE_SHOW := M1 drawing=404040$(comma)M2 drawing=3060ff$(comma)M3 drawing=30c060$(comma)M4 drawing=ff4040$(comma)M5 drawing=ffb000
+
+# $(call picture,GDS,layers,PNG,width,height)
+picture = env GDS=$(1) LYP=$(KIT_LYP) SHOW='$(2)' OUT=$(3) WIDTH=$(4) HEIGHT=$(5) \
+    $(KLAYOUT) -zz -r scripts/layout_picture.py
+
+.PHONY: pictures
+pictures: $(TCE)/6_final.gds $(TILE)/6_final.gds
+	$(call picture,$(TCE)/6_final.gds,$(TOP_SHOW),doc/layout_top.png,1000,500)
+	$(call picture,$(TILE)/6_final.gds,$(TILE_SHOW),runs/layout_tile.png,560,830)
 
 # ============================================================================
 # Continuous integration
@@ -116,13 +139,15 @@ ci:
 # Sign-off of every level, outside CI
 # ============================================================================
 # Each level is rebuilt where its inputs changed, the tile is signed off
-# before the top reads its report, and the own checks run last. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# before the top reads its report, and the own checks, the hand-off folder
+# with its checks and the layout pictures follow. Give SIGNOFF_FLAGS=--record
+# to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=0; \
-	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks; do \
+	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
+	    pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

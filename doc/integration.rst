@@ -187,3 +187,262 @@ together.
 
 The SRAM model has a typical timing view only and is derated by 10%, so timing
 figures that rest on it are estimates.
+
+8. Hand-off folder
+==================
+
+``make handoff`` writes the hand-off folder, ``build/handoff``, from a clean
+checkout. It builds the routed views of the tile and of the top first, copies
+them and writes the stand-alone constraints and a manifest beside them. The
+folder holds the files below.
+
++------------------------------------+------------------------------------------------------------------+
+| File                               | Content                                                          |
++====================================+==================================================================+
+| ``tce.gds``, ``tce_tile.gds``      | Layouts. The top's contains the tile's, and the SRAM is an       |
+|                                    | empty cell.                                                      |
++------------------------------------+------------------------------------------------------------------+
+| ``tce.lef``, ``tce_tile.lef``      | Abstracts with outline, pins, obstructions and supply pins.      |
++------------------------------------+------------------------------------------------------------------+
+| ``tce.v``, ``tce_tile.v``          | Routed netlists. ``tce`` instantiates ``tce_tile`` 16 times and  |
+|                                    | ``fakeram_256x128`` 20 times.                                    |
++------------------------------------+------------------------------------------------------------------+
+| ``tce_ss.lib``, ``tce_ff.lib``     | Timing views of the macro, written from the func constraints.    |
++------------------------------------+------------------------------------------------------------------+
+| ``tce_tile_ss.lib``,               | Timing views of the tile, written from the func constraints.     |
+| ``tce_tile_tt.lib``,               |                                                                  |
+| ``tce_tile_ff.lib``                |                                                                  |
++------------------------------------+------------------------------------------------------------------+
+| ``tce_CORNER.spef``,               | Parasitics of the routed top and tile at each corner of their    |
+| ``tce_tile_CORNER.spef``           | timing views.                                                    |
++------------------------------------+------------------------------------------------------------------+
+| ``tce_MODE_CORNER.sdc``,           | Stand-alone constraints for func and shift at each corner        |
+| ``tce_tile_MODE_CORNER.sdc``       | (Section 8.2).                                                   |
++------------------------------------+------------------------------------------------------------------+
+| ``manifest.txt``                   | Level, view, corner, mode, size and SHA-256 of every file, and   |
+|                                    | the commit that the folder was built from.                       |
++------------------------------------+------------------------------------------------------------------+
+
+The manifest states whether the working tree held uncommitted changes when
+the folder was built. A hand-off for release is built from a clean checkout.
+
+8.1 Timing views
+----------------
+
+Each timing view is written in a session of its own with one corner loaded,
+so SS serves setup and FF serves hold, each in its own timing run. The views
+carry a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on every
+clock pin (``clk`` and ``hclk`` of the macro, ``clk`` of the tile), which
+give the earliest and latest arrival at the registers without on-chip
+variation. The input setup and hold arcs include the macro's 5% on-chip
+variation, while the clock-to-output arcs and the clock tree paths do not.
+The chip's cell derates are therefore applied to the macro's instances, which
+changes their delay arcs and leaves their checks as written. The insertion
+of the views of the run in Section 9 is listed below in ps, at a clock pin
+transition of 0 ps.
+
++----------+------------+--------+-------------+-------------+
+| View     | Clock      | Corner | Earliest    | Latest      |
++==========+============+========+=============+=============+
+| ``tce``  | ``clk``    | SS     | 427.62      | 484.38      |
++----------+------------+--------+-------------+-------------+
+| ``tce``  | ``hclk``   | SS     | 91.52       | 96.70       |
++----------+------------+--------+-------------+-------------+
+| ``tce``  | ``clk``    | FF     | 264.70      | 309.32      |
++----------+------------+--------+-------------+-------------+
+| ``tce``  | ``hclk``   | FF     | 60.59       | 63.88       |
++----------+------------+--------+-------------+-------------+
+
+With propagated clocks a timer takes the arcs as written, with the macro's
+own tree inside them. With ideal clocks OpenSTA moves the macro's clock pin
+earlier by the clock tree path, so the ideal latency that is set is the
+latency of the macro's registers.
+
+The views cannot hold the bound of ``rst_n``, a maximum delay that ignores
+clock latency. Its setup arc gives about 428 ps more slack at SS than the
+routed netlist, so the bound is kept by the hand-off SDC. ``scan_en`` is held
+by case analysis in both modes and has no arc.
+
+The views are written from the func constraints. The port paths of shift
+mode run through the same cells and wires, and the arcs do not depend on the
+period, so the same views are used for shift at 100 MHz. In shift, OpenSTA
+drops the clock arc of a clock gate whose test enable is held at 1 by case
+analysis, so a shift run leaves the flops behind clock gates without a clock
+in the netlist, though not in the views. The view check therefore judges
+shift one way, and found no view more optimistic than the routed netlist by
+more than 10 ps there.
+
+``make handoff-check`` times, for each level, mode and corner, the routed
+netlist with its SPEF and each view as the one instance of a wrapper, both
+with the hand-off SDC, and fails where a port slack differs by more than 10
+ps or the nominal insertion by more than 2 ps. These limits are derived in
+the Nihal-TCE Specification. On the views of the run in Section 9 the port
+slacks of func mode agreed within 7.97 ps and the insertion within 0.49 ps.
+
+8.2 Constraints
+---------------
+
+``scripts/handoff/handoff_sdc.tcl`` times the routed netlist with its SPEF at
+each corner, in a session of its own, under the project's SDC of each mode,
+and writes the same constraints without any ``source`` or procedure of the
+project. The port budgets count from the clock arrival at the register
+nearest the mean arrival, so each port delay becomes a number at that
+corner: the budget plus that register's late arrival for a maximum input
+delay and plus its early arrival for a minimum, and the budget less the same
+arrivals for output delays. The header of each file lists those arrivals,
+and the file ends with ``set_propagated_clock``. The arrivals of the func
+constraints of the run in Section 9 are listed below in ps.
+
++--------------+----------+--------+---------+---------+---------+
+| File         | Clock    | Corner | Early   | Late    | Mean    |
++==============+==========+========+=========+=========+=========+
+| ``tce``      | ``clk``  | SS     | 439.80  | 506.25  | 473.02  |
++--------------+----------+--------+---------+---------+---------+
+| ``tce``      | ``hclk`` | SS     | 97.25   | 114.14  | 105.70  |
++--------------+----------+--------+---------+---------+---------+
+| ``tce``      | ``clk``  | FF     | 275.26  | 317.47  | 296.37  |
++--------------+----------+--------+---------+---------+---------+
+| ``tce``      | ``hclk`` | FF     | 63.06   | 73.23   | 68.15   |
++--------------+----------+--------+---------+---------+---------+
+| ``tce_tile`` | ``clk``  | SS     | 161.74  | 196.77  | 179.26  |
++--------------+----------+--------+---------+---------+---------+
+| ``tce_tile`` | ``clk``  | TT     | 120.60  | 144.82  | 132.71  |
++--------------+----------+--------+---------+---------+---------+
+| ``tce_tile`` | ``clk``  | FF     | 97.44   | 115.75  | 106.59  |
++--------------+----------+--------+---------+---------+---------+
+
+The arrivals include the delay of the ``BUFx2_ASAP7_75t_L`` that the
+constraints assume at the clock ports. The files name ports only, besides
+the SRAM's library cell, whose delays take twice the derate. Each file loads
+in OpenSTA on the hand-off netlist without a warning. ``make handoff-check``
+loads every file this way and fails on any warning, and it shows that every
+port slack under the hand-off SDC equals the slack under the project's SDC
+within 0.01 ps.
+
+8.3 Loading the views
+---------------------
+
+The macro is read by its timing view, one corner in each run. In OpenSTA
+that is, at SS:
+
+.. code-block:: tcl
+
+   read_liberty <each ASAP7 library of the SS corner>
+   read_liberty build/handoff/tce_ss.lib
+   read_verilog chip.v
+   link_design chip
+   set_timing_derate -cell_delay -early 0.95 [get_lib_cells */tce]
+   set_timing_derate -cell_delay -late  1.05 [get_lib_cells */tce]
+
+The macro's own netlist is timed from the same folder, with the tile's view
+and the kit's SRAM view:
+
+.. code-block:: tcl
+
+   read_liberty <each ASAP7 library of the SS corner>
+   read_liberty <the kit's fakeram_256x128.lib>
+   read_liberty build/handoff/tce_tile_ss.lib
+   read_verilog build/handoff/tce.v
+   link_design tce
+   read_spef build/handoff/tce_ss.spef
+   read_sdc build/handoff/tce_func_ss.sdc
+
+9. Chip-level timing run
+========================
+
+``make chip-timing`` times three instances of the macro (``CHIP_ENGINES``)
+beside kit flops that stand for the units around them, at SS and at FF, each
+in an OpenSTA session of its own. It reads the hand-off folder alone, besides
+the kit's libraries: the timing view of the corner, the LEF, the func SDC of
+the corner and the macro's netlist. The chip flops are listed below.
+
++-----------------------+-------------------------------+------------------------------------+
+| Chip flops            | Macro pins                    | Stand for                          |
++=======================+===============================+====================================+
+| Activation source     | ``act_``                      | The tensor buffer feeding          |
+|                       |                               | activations                        |
++-----------------------+-------------------------------+------------------------------------+
+| Weight source         | ``wgt_``                      | The kernel word source             |
++-----------------------+-------------------------------+------------------------------------+
+| Result sink           | ``res_``                      | The tensor buffer taking results   |
++-----------------------+-------------------------------+------------------------------------+
+| Fabric                | ``ahb_``, ``hresetn``         | The AHB-Lite fabric, on ``hclk``   |
++-----------------------+-------------------------------+------------------------------------+
+| Reset source          | ``rst_n``                     | The chip's reset                   |
++-----------------------+-------------------------------+------------------------------------+
+| Test controller       | ``scan_in``, ``scan_out``     | The chip's scan ports              |
++-----------------------+-------------------------------+------------------------------------+
+
+The run builds its netlist from the LEF, so every LEF pin is wired and must
+link to a pin of the view, and every pin of the view must be a LEF pin with
+the same direction. ``clk`` and ``hclk`` each feed one branch for the chip
+flops and one for each macro, each branch a buffer whose delay is set. The
+chip flops are reached at 600 ps (``CHIP_LATENCY``) with 30 ps of transition,
+and each macro's clock pin earlier by the midpoint of the published insertion
+of Section 8.1, so that the macro's registers stand with the chip flops. Each outside path takes its
+budget exactly: a source flop's clock-to-output is the input budget of the
+hand-off SDC, the SDC's driving cell follows it, and a sink flop's setup and
+hold checks are the output budget, with the SDC's 10 fF on the net.
+``scan_en`` is held at 0. The cell derates of the SDC go on the macros only.
+
+The run fails on a pin that does not link, a pin that is not constrained and
+a negative slack. A pin is constrained when it has a setup slack, and a hold
+slack unless the SDC removes its hold check. The clock pins must carry their
+clock. Inputs that the macro's netlist leaves unused and outputs that it
+ties to a constant have no arc and are listed as such. ``make
+chip-timing-bad`` shows the run failing on a renamed LEF pin, on a view with
+the arcs of one pin taken out and on an output budget raised past the
+period.
+
+9.1 Results
+-----------
+
+The run on the hand-off built from the routed views of commit 2702da9 (with
+uncommitted changes to the flow) gave the worst slacks below in ps, over the
+three instances. All 3,972 macro pins linked and no check was reported
+open.
+
++-------------------+-----+----------+----------+---------+----------+---------+
+| Chip flops        | Dir | Clock    | Setup SS | Hold SS | Setup FF | Hold FF |
++===================+=====+==========+==========+=========+==========+=========+
+| Activation source | in  | ``clk``  | 83.46    | 73.72   | 288.00   | 33.51   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Activation source | out | ``clk``  | 292.15   | 117.10  | 395.14   | 62.17   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Weight source     | in  | ``clk``  | 216.13   | 86.00   | 400.52   | 32.85   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Weight source     | out | ``clk``  | 316.62   | 138.49  | 431.05   | 74.75   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Result sink       | in  | ``clk``  | 87.03    | 105.56  | 241.87   | 46.87   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Result sink       | out | ``clk``  | 165.74   | 55.47   | 271.44   | 30.12   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Fabric            | in  | ``hclk`` | 799.61   | 60.98   | 983.28   | 20.18   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Fabric            | out | ``hclk`` | 775.93   | 117.01  | 972.32   | 53.03   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Reset source      | in  | ``clk``  | 836.79   | none    | 886.63   | none    |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Test controller   | in  | ``clk``  | 194.35   | 78.13   | 330.99   | 41.18   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Test controller   | out | ``clk``  | 173.83   | 115.67  | 325.49   | 40.69   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Test controller   | in  | ``hclk`` | 1545.19  | 68.92   | 1609.56  | 26.61   |
++-------------------+-----+----------+----------+---------+----------+---------+
+| Test controller   | out | ``hclk`` | 1395.35  | 222.98  | 1537.13  | 103.17  |
++-------------------+-----+----------+----------+---------+----------+---------+
+
+The ``rst_n`` slack rests on the view's arc, which is optimistic by about
+428 ps at SS (Section 8.1). The report, with every pin of every instance, is
+written to ``build/handoff_work/chip/chip_timing_CORNER.rpt``.
+
+9.2 Limits of the run
+---------------------
+
+The run shows that the views link, that every pin is constrained and that
+the budgets of the Nihal-TCE Interface Specification close against the
+published views when the chip balances the published insertion. It does not
+time the chip's own wires, parasitics or placement, and its clock branches
+are set delays with no skew or on-chip variation of their own. It covers
+func mode only, and it uses the LEF for pin names and directions, not for
+geometry.

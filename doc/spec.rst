@@ -979,6 +979,25 @@ planned as follows.
 - The ``hclk`` tree serves only the register file and its synchronizers and
   stays within the same insertion and skew limits.
 
+Skew is measured as the latest late arrival less the earliest early arrival
+over every sink of both levels, with the 5% derates. One group of sinks on
+one driver already spans most of the window. A tile's flops reach from 151 ps
+(early) to 195 ps (late) behind its clock pin at SS, and the top's path to the
+pin adds about 40 ps between its early and late arrival, so each tile alone
+spans about 85 ps. Early and late differ beyond the derates because the
+timer takes the smaller of each clock pin's capacitance range for early
+arrivals and the larger for late ones. The window is therefore split as
+follows.
+
+- The tile's flops keep the spread of the tile's own tree, 44 ps from the
+  earliest early to the latest late arrival at SS. Evening out the tile's
+  leaves narrowed it by less than 2 ps and cost setup, so it is not done.
+- The top places all 16 tiles and its own groups within the remaining 15 ps.
+  After routing, a clock balance stage reads every group's earliest early and
+  latest late arrival, with each tile counted by its flops, and moves each
+  group inwards by its driver's size and threshold flavor or a delay cell
+  ahead of the driver.
+
 14. Power
 =========
 
@@ -1290,3 +1309,80 @@ the bank rate and leave no room for a row's second export (about 4 cycles a
 row), and the last row's eight-cycle exports (about 68 cycles). The rest is
 pipeline fill and drain. With a single weight bus the first load took 192
 cycles, and the run measured 249.8.
+
+17. Hand-off views
+==================
+
+The Liberty views are checked against the routed layout by ``make
+handoff-check``. For each level, mode and corner the routed netlist with its
+SPEF, and the view as the one instance of a wrapper, are timed with the same
+hand-off SDC, and the port slacks and the clock insertion are compared. The
+netlist is also timed with the project's SDC, to show that the hand-off SDC
+gives the same slacks. The limits are listed below.
+
++-----------------------------------------------+------------+
+| Comparison                                    | Limit      |
++===============================================+============+
+| Port slack, view against netlist (setup and   | 10 ps      |
+| hold, each port)                              |            |
++-----------------------------------------------+------------+
+| Nominal clock insertion, earliest and latest, | 2 ps       |
+| view against netlist                          |            |
++-----------------------------------------------+------------+
+| Port slack, hand-off SDC against project SDC  | 0.05 ps    |
++-----------------------------------------------+------------+
+
+The hand-off SDC writes each port delay to 0.01 ps, so 0.05 ps covers its
+rounding and nothing else. The other two limits come from what a Liberty
+view cannot hold.
+
+- Driving cell. The views are written without ``set_driving_cell``, so an
+  input arc starts at the pin and is indexed by the pin's transition. A timer
+  computes the driver's delay into the view's pin capacitance, which is a
+  lumped value, where the routed netlist has the RC net from the pin to its
+  first buffer. The wire's resistance therefore shows as a difference in the
+  driver's delay. On the run below it reached 7.2 ps at ``scan_in[197]`` of
+  the top at SS (27.0 ps into the routed net against 19.8 ps into the view's
+  8.3 fF), on the earlier floorplan.
+- Table interpolation. Each arc is tabulated at 5 to 8 transitions between 0
+  and 317 ps and at 3 to 6 loads between 4.9 and 92 fF, and the timer
+  interpolates linearly between the points. Where the transition of a
+  high-fanout input moves the arrival at many flops, the interpolated arc
+  departs from the netlist's path by a few ps. Together with the driver this
+  gave the largest difference there, -7.97 ps at the hold check of
+  ``act_tvalid`` of the top at SS.
+- One corner per view. Each view is written in a session with one corner
+  loaded, so it holds that corner's arcs alone and adds no error there. A
+  chip reads SS for setup and FF for hold from two views, in two sessions.
+- On-chip variation. The setup and hold arcs at the inputs hold the macro's
+  5% derates. The clock-to-output arcs and the clock tree paths are written
+  without them, so a chip applies its cell derates to the macro's delay arcs,
+  as the hand-off SDC does, and the checks are left as written. Derated, the
+  netlist's clock insertion at SS spans about 60 ps more than nominal, which
+  is why the insertion is compared nominal.
+- Bounds without clock latency. ``rst_n`` is bounded by ``set_max_delay
+  -ignore_clock_latency``. A setup arc holds the clock's path inside the
+  macro and cannot express such a bound, so the view gives ``rst_n`` 427.85
+  ps more slack at SS and 254.76 ps more at FF than the layout. The port is
+  listed in the report and not judged, and its bound is carried by the
+  hand-off SDC.
+- Mode. The views are written from the func constraints. The port paths of
+  shift are the same cells and wires, and the arcs do not depend on the
+  period, so the func views serve shift as well, and no shift views are
+  written. In shift, OpenSTA drops the clock arc of every ``ICGx1`` whose
+  test enable is held at 1 by case analysis, so the flops behind clock gates
+  have no clock and the netlist times fewer paths than the view. Shift is
+  therefore judged one way: a view may be more pessimistic than the netlist
+  but not more optimistic by more than 10 ps.
+
+The driver and the interpolation added up to at most 8 ps on the routed
+views of the earlier floorplan. The port limit is set at 10 ps, 1% of the core period, which leaves about 2
+ps for a later layout that lengthens a port wire or changes a clock pin's
+transition. A view that misses an arc, holds another corner or another
+layout differs by tens of ps or more, and a setup arc shortened by 20 ps in a
+copy of the tile's SS view fails the check (``make handoff-check-bad-view``).
+The nominal insertion differs only through the clock port's driver and
+agreed within 0.49 ps, so 2 ps is kept for it.
+
+The differences measured on the signed-off layout are given in the runs'
+records and in the integration notes.

@@ -1,0 +1,56 @@
+# ============================================================================
+# layout_picture.py : PNG of a GDS with chosen layers
+# ============================================================================
+"""Draw a GDS with the kit's layer properties, showing only the layers given
+as NAME=RRGGBB, each filled solid. Run with klayout -zz -r, with the
+settings in the environment: GDS, LYP, SHOW, OUT, WIDTH, HEIGHT.
+"""
+
+import os
+import sys
+
+import pya
+
+SETTINGS = ("GDS", "LYP", "SHOW", "OUT", "WIDTH", "HEIGHT")
+
+missing = [name for name in SETTINGS if not os.environ.get(name)]
+if missing:
+    print(f"ERROR missing settings: {' '.join(missing)}")
+    sys.exit(2)
+for name in ("GDS", "LYP"):
+    if not os.path.isfile(os.environ[name]):
+        print(f"ERROR {os.environ[name]} is missing")
+        sys.exit(2)
+
+colors = {}
+for item in os.environ["SHOW"].split(","):
+    name, _, color = item.partition("=")
+    colors[name.strip()] = int(color, 16)
+
+view = pya.LayoutView()
+view.load_layout(os.environ["GDS"], 0)
+view.load_layer_props(os.environ["LYP"])
+view.max_hier()
+
+shown = set()
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    match = [name for name in colors if node.name.endswith(name)]
+    node.visible = bool(match)
+    if match:
+        node.fill_color = colors[match[0]]
+        node.frame_color = colors[match[0]]
+        node.dither_pattern = 0
+        shown.add(match[0])
+    layer.next()
+
+absent = sorted(set(colors) - shown)
+if absent:
+    print(f"ERROR no layer named {', '.join(absent)} in {os.environ['LYP']}")
+    sys.exit(1)
+
+view.set_config("background-color", "#000000")
+view.zoom_fit()
+view.save_image(os.environ["OUT"], int(os.environ["WIDTH"]), int(os.environ["HEIGHT"]))
+print(f"wrote {os.environ['OUT']}")
