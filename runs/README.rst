@@ -79,6 +79,10 @@ first route            routed      +0.7        0         3.1        0         6 
 abutted SRAMs          routed      +12.1       0         3.1        0         0      108,364.5   tce_clock_route
 final, tile routed     routed      +2.8        0         3.1        0         0      108,289.1   tce_signoff_1
 rebuild, run 2         sign-off    +4.6        0         +0.6                 0      108,289.1   signoff_2
+SRAMs in the spine     placement   0           0         26.6                        107,643.4   tce_floorplan_2
+SRAMs in the spine     global      0           0         3.3        0                108,371.0   tce_floorplan_2
+SRAMs in the spine     routed      0           0         3.0        0         0      108,376.5   tce_floorplan_2
+clock balance stage    routed      0           0         3.1        0         0      108,393.2   tce_clock_balance
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -89,5 +93,9 @@ route of the placed database, outside the flow. The runs from ``chains
 stitched`` on use the flow's stages. Until ``routed tile views`` the tile was
 read by the views of its placed database. Routed figures are those of the
 repair on the router's extraction at SS and FF, and the DRC count is the
-router's. The final run holds 36,346 cells of the top's own (taps and fillers
-aside) beside 14,200 taps and 1.98 million fillers.
+router's. The final run of the first floorplan holds 36,346 cells of the
+top's own (taps and fillers aside) beside 14,200 taps and 1.98 million
+fillers. From ``SRAMs in the spine`` on, the die is 581.472 x 290.79 um, and
+the routed rows are those of the layout tool's plain timer at SS, clipped at
+0, with the routed hold at FF. The clock balance row holds the flow's two
+ECO stages, and its fill places 129,950 decap cells and 23,760 fillers.

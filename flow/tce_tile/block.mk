@@ -118,6 +118,7 @@ $(TILE)/views/tce_tile_%.clock: $(TILE)/views/tce_tile_%.spef $(TILE_FLOW)/clock
 	@$(call clean_log,$(TILE)/logs/clock_spread_$*.log,$(LAYOUT_LOG_FAILURES))
 
 $(TILE)/views/tce_tile.v: $(TILE)/stamps/views
+	@mkdir -p $(@D)
 	@echo "netlist of $(TILE_TOP)"
 	@$(call tile_layout,flow/lib/write_netlist.tcl,$(TILE)/logs/views_netlist.log, \
 	    STAGE_IN=$(TILE_VIEWS_OF) NETLIST_OUT=$@)
