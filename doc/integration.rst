@@ -21,16 +21,18 @@ The macro's physical data are summarized below.
 +--------------------------+--------------------------------------------------------------------------+
 | Item                     | Value                                                                    |
 +==========================+==========================================================================+
-| Outline                  | 650.8 x 291.3 um at the first placement, 2.23:1, long axis west to east. |
-|                          | It follows the tile's size, and the LEF gives the final outline.         |
+| Outline                  | 581.472 x 290.79 um (169,086 um²), 2.00:1, long axis west to east        |
 +--------------------------+--------------------------------------------------------------------------+
-| Cells                    | About 277,000 placed cells before clock tree synthesis and hold repair   |
-|                          | (16 tiles of about 14,100, and 37,300 top cells with 14,220 taps), an    |
-|                          | estimate, and 20 SRAMs ``fakeram_256x128``                               |
+| Cells                    | 16 tiles and the top's own cells, counted in Section 10, and 20 SRAMs    |
+|                          | ``fakeram_256x128`` in the spine between the tile rows                   |
 +--------------------------+--------------------------------------------------------------------------+
 | Signal layers            | M1 to M7 (tiles M1 to M5)                                                |
 +--------------------------+--------------------------------------------------------------------------+
 | Power layers             | M8 and M9 carry the macro's power straps only                            |
++--------------------------+--------------------------------------------------------------------------+
+| Blockages                | The LEF blocks M1 to M8 over the whole outline, and M9 holds the supply  |
+|                          | pins, so no layer is left free above the macro and the chip routes       |
+|                          | around it                                                                |
 +--------------------------+--------------------------------------------------------------------------+
 | West edge                | ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``act_``, ``wgt_``, ``ahb_``, |
 |                          | ``scan_en`` and the top's 20 scan chains, 329 pins on M6                 |

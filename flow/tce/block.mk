@@ -174,8 +174,9 @@ top-clock-check: $(foreach corner,$(TCE_VIEW_CORNERS),$(TCE)/reports/clock_$(cor
 top-early: $(TCE)/3_place.odb
 	signoff run $(TCE_SIGNOFF) --early $(TCE)/3_place.def --out $(TCE)/early -j $(NUM_CORES)
 
-# The whole sign-off run of the routed top and its hand-off views
-top-signoff: $(TCE)/6_final.odb $(TCE)/6_final.gds $(TCE_VIEWS)
+# The whole sign-off run of the routed top and its hand-off views. The run
+# reads the tile's views at every corner, TT included.
+top-signoff: $(TCE)/6_final.odb $(TCE)/6_final.gds $(TCE_VIEWS) tile-views
 	signoff run $(TCE_SIGNOFF) --out $(TCE)/signoff_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 top-check: $(TCE)/3_place.odb
