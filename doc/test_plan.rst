@@ -341,12 +341,142 @@ stray word. As a control, the same copy with slot 3 of set 1 also loading on
 slot 7 writes, where the stray write follows the real one, fails ``shapes`` and
 ``weights`` on channel 13.
 
+4.4 Tile draw
+-------------
+
+The sign-off of the tile runs the same testbench with the tile checked in place
+in the top, in the runs ``workload``, ``shapes``, ``patterns`` and
+``pressure``, and draws its 30 mutants and 20 control mutants from
+``tce_tile`` alone. Its result is listed below.
+
++------------------------------+----------------------------------------------------------+
+| Item                         | Result                                                   |
++==============================+==========================================================+
+| All (30 drawn)               | 30 caught (100%, at least 85%), 2 others proved          |
+|                              | equivalent                                               |
++------------------------------+----------------------------------------------------------+
+| Control (20 drawn)           | 18 caught (90%, at least 70%), 2 others set aside by     |
+|                              | rule without proof and redrawn                           |
++------------------------------+----------------------------------------------------------+
+| Mutant 91, export write      | Survived, equivalent in the engine (Section 4.5)         |
+| pointer                      |                                                          |
++------------------------------+----------------------------------------------------------+
+| Mutant 94, weight strobe     | Survived, equivalent in the engine (Section 4.6)         |
+| reset                        |                                                          |
++------------------------------+----------------------------------------------------------+
+
+Both survivors change the tile only in a state that the top never presents to
+it, so the testbench has no test for them. The sign-off proof cannot show this,
+because it takes the tile's inputs as free. The two arguments below rest on the
+RTL of the feeder, loader and sequencer as well as the tile's.
+
+4.5 Mutant 91 in the export write pointer
+-----------------------------------------
+
+The mutant holds the term ``~fifo_full`` at 1 in ``write_pointer = read_pointer
+^ (fifo_not_empty & ~fifo_full)``. In a full FIFO the write pointer then names
+the entry behind the head instead of the head itself. The pointer is used only
+by the entry loads, so the mutant changes the tile only in a cycle in which the
+FIFO is full and a row or pixel token is in the window stage (``mul_valid`` with
+``mul_row`` or ``mul_pixel``). A row token there overflows the FIFO. A pixel
+token with a pop at the same edge leaves two entries, which the
+``export_overflow`` assertion allows, and the mutant would overwrite the entry
+that is read next. No legal input sequence reaches such a cycle, for the
+reasons below.
+
+- From ``layer_start`` on, the credits held by the feeder, the exports paid for
+  but not yet pushed and the occupied entries whose credit has not returned add
+  up to exactly two. The feeder starts a layer with two credits and the FIFO
+  empty. A row token pays two credits and a pixel token one when the feeder
+  issues it, a push moves the paid exports into the FIFO, and the sequencer
+  returns one credit in the phase U write cycle of each export (phase L in the
+  last group's last row). The FIFO is empty at every ``layer_start``, because a
+  layer ends only when its ``res_tlast`` beat has been accepted.
+- Only the head entry can hold an export whose credit has returned. A credit
+  returns in a write cycle of its own export, and phase U of the next export
+  writes only after phase L of the head has popped it.
+- Take a cycle with the FIFO full and a push at its end. The pushed export is
+  paid and the second entry has not returned its credit. If the head has not
+  returned its credit either, that makes three. If it has, the returned credit
+  is held or paid, which again makes three, unless it paid for this very push.
+  By the credit timing of Specification Section 5.2 that push comes at the end
+  of t0 + 4 at the earliest, with t0 the return cycle, and the head is popped at
+  the end of t0 + 2 (t0 in the last group's last row). The FIFO therefore holds
+  at most one entry when the push arrives.
+- ``res_tready`` low stops the hold registers, delays the phases that target
+  them and holds back their credits, so the feeder waits. It changes neither the
+  count nor the time from a credit's write cycle to the pop and to the next
+  push.
+- The feeder and the sequencer take ``reset`` one cycle before the tile
+  registers it as ``tile_reset``. Up to the end of the first reset cycle every
+  push and pop is made by the running layer, so the count holds. In the second
+  cycle ``exp_advance`` is already low, and the tile may still push the export
+  of a token in its pipeline. The argument above holds for that push as well,
+  because the pop that it relies on comes two edges before the push, while the
+  sequencer still runs. The same edge clears the FIFO flags, ``in_valid`` and
+  ``mul_valid``, and the feeder, whose ``tok_valid`` was cleared a cycle
+  earlier, issues no token before the next ``layer_start``. ``hresetn`` reaches
+  no part of the core pipeline.
+- The argument takes ``scan_en`` low. In scan shift every entry's clock gate is
+  open, both entries load in every cycle and the mutant can change what they
+  hold, but no layer runs in that mode.
+
+A copy of the RTL with a monitor in every tile counted the cycles with a full
+FIFO and a push at their end. In all twelve runs there were none, while each
+tile's FIFO was full in 15,635 cycles over the runs, and 2,737 of its pushes
+came exactly two edges after a pop from a full FIFO, the margin of Specification
+Section 5.2, with none closer. The same copy with 240 random layers cut by
+``rst_n`` in place of the six of ``core_reset`` (a run of 375,180 cycles) hit 38
+core resets with a full FIFO and 72 with exports in the tile, and again found
+none. The mutant applied to every tile of a copy passed all twelve runs and this
+longer ``core_reset``. As a control, the monitor in a copy whose feeder starts a
+layer with three credits reports a pixel push into a full FIFO with a pop at the
+same edge, which the ``export_overflow`` assertion does not flag, in
+``workload``, ``sparse``, ``pressure`` and ``shapes``, before each run fails on
+that assertion.
+
+4.6 Mutant 94 in the weight strobe register
+-------------------------------------------
+
+The mutant removes the reset of ``weight_write``, which then follows
+``wbus_we`` in every cycle, also while ``tile_reset`` is high. It differs from
+the design only in a cycle in which ``tile_reset`` and ``wbus_we`` are both
+high, and no such cycle exists after the first clock edge. ``tile_reset`` is
+``reset`` registered once in the tile, and ``wbus_we`` is the loader's strobe
+register, which ``reset`` clears synchronously. When ``tile_reset`` is high,
+``reset`` was high in the cycle before, and it cleared ``wbus_we`` at the end of
+that cycle. A core reset in the middle of a weight-set load therefore reaches
+the loader's strobe one cycle before it reaches the tile. The last strobe before
+the reset writes its slot in both designs, and ``weight_write`` holds the same
+value with and without the mutant from the second clock edge on, for any
+timing of ``rst_n``.
+
+The only difference left is the value taken at the first edge from the
+power-up state, when ``tile_reset`` and ``wbus_we`` can both start high. That
+stray write lands before any reset has acted, while every slot holds an
+arbitrary word, and a group reads a slot only after its set has been loaded in
+full since the last reset (Section 4.3). It cannot reach an output.
+
+A copy of the RTL with a monitor in every tile compared ``weight_write`` with an
+unreset copy of it. In all twelve runs, and in the longer ``core_reset`` of
+Section 4.5, the two differed only in the second cycle of the run. The runs
+start from all ones, as the sign-off's mutant runs do, so that stray write goes
+to set 1, slot 15, which does not exist at G = 12. After the first edge
+``tile_reset`` and ``wbus_we`` were never high together. A core reset fell
+within six cycles after a weight strobe to the tile 7 times in ``handshake`` and
+48 times in the longer ``core_reset`` (tile 0, not counting the power-up reset).
+The mutant applied to every tile of a copy passed all twelve runs and the longer
+``core_reset``. As a control, the monitor in a copy whose loader strobe register
+has no reset reports ``weight_write`` differing from the unreset copy in tile 13
+in ``handshake``.
+
 5. Runs made
 ============
 
 The figures above come from the runs below, on the RTL and testbench of this
 plan. The mutated copies were built outside the repository with the same
-Verilator options as the sign-off bench.
+Verilator options as the sign-off bench. The copies for the tile draw used
+plain behavioural models of the SRAM macro and the clock gate cell.
 
 +--------------------------------------------------+------------------------------------------------------+
 | Run                                              | Result                                               |
@@ -367,4 +497,24 @@ Verilator options as the sign-off bench.
 +--------------------------------------------------+------------------------------------------------------+
 | ``shapes`` and ``weights`` with the control      | Both fail on channel 13 results                      |
 | mutation                                         |                                                      |
++--------------------------------------------------+------------------------------------------------------+
+| Tile sign-off checks lock, design, bench,        | All pass. Mutants 30 of 30 and 18 of 20, survivors   |
+| coverage and mutants                             | 91 and 94. Coverage of the tile 100% of lines and    |
+|                                                  | branches.                                            |
++--------------------------------------------------+------------------------------------------------------+
+| Twelve runs with the FIFO and strobe monitors    | All pass. No full FIFO with a push, no strobe in     |
+|                                                  | ``tile_reset`` after the first edge.                 |
++--------------------------------------------------+------------------------------------------------------+
+| ``core_reset`` with 240 random layers cut by     | Passes with the monitors, with mutant 91 and with    |
+| ``rst_n``, with the monitors                     | mutant 94. No full FIFO with a push, no strobe in    |
+|                                                  | ``tile_reset``.                                      |
++--------------------------------------------------+------------------------------------------------------+
+| Twelve runs with mutant 91 and with mutant 94,   | All pass                                             |
+| in every tile                                    |                                                      |
++--------------------------------------------------+------------------------------------------------------+
+| Feeder with three credits, four runs             | Monitor reports a push into a full FIFO, then        |
+|                                                  | ``export_overflow`` fails each run                   |
++--------------------------------------------------+------------------------------------------------------+
+| Loader strobe register without reset,            | Monitor reports a differing ``weight_write`` in tile |
+| ``handshake``                                    | 13                                                   |
 +--------------------------------------------------+------------------------------------------------------+
