@@ -72,6 +72,21 @@ if {$part eq "clock"} {
 open_top_stage_corners [setting STAGE_IN] $repair_corners
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
+
+# The scan enable is a constant in both modes, so the timer gives its tree
+# no transition and no repair reaches it, while sign-off holds its slew to
+# the library's limit. With the constant lifted, design repair buffers and
+# sizes that tree like any net, and the new cells are routed.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+extract_routes 5_4_eco
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer_routed \
+    -output_drc [file join [reports_dir] 5_4_eco.drc.rpt] -verbose 1
+
 run_hook routed_hold
 
 # ----------------------------------------------------------------------------
