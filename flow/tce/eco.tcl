@@ -87,6 +87,10 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer_routed \
     -output_drc [file join [reports_dir] 5_4_eco.drc.rpt] -verbose 1
 
+# Hold is repaired here to twice the route stage's margin. With the clock
+# balanced, sign-off read the SRAM address paths 0.35 ps over their 50 ps
+# hold where the layout tool read 3 ps.
+set routed_hold_margin [expr {2 * $routed_hold_margin}]
 run_hook routed_hold
 
 # ----------------------------------------------------------------------------
