@@ -23,8 +23,9 @@ The macro's physical data are summarized below.
 +==========================+==========================================================================+
 | Outline                  | 581.472 x 290.79 um (169,086 um²), 2.00:1, long axis west to east        |
 +--------------------------+--------------------------------------------------------------------------+
-| Cells                    | 16 tiles and the top's own cells, counted in Section 10, and 20 SRAMs    |
-|                          | ``fakeram_256x128`` in the spine between the tile rows                   |
+| Cells                    | 269,009 placed standard cells (16 tiles of 14,483 and 37,281 of the      |
+|                          | top), 27,005 taps, 129,931 decaps, and 20 SRAMs ``fakeram_256x128`` in   |
+|                          | the spine between the tile rows                                          |
 +--------------------------+--------------------------------------------------------------------------+
 | Signal layers            | M1 to M7 (tiles M1 to M5)                                                |
 +--------------------------+--------------------------------------------------------------------------+
@@ -63,9 +64,20 @@ The macro has the two clocks below.
 The insertion delay from the ``clk`` pin to every flop and SRAM is aimed at 480
 to 520 ps at SS and is at most 595 ps, with skew within 100 ps, 5% OCV included.
 The chip balances the macro's insertion delay against the other engines and the
-tensor buffer, using the clock latency that the Liberty views give at SS and FF.
-The measured latency is to be taken from the routed layout. ``hclk`` drives only
-the register file and its synchronizers and stays within the same limits.
+tensor buffer, using the clock latency that the Liberty views give at SS and FF
+as clock tree paths. ``hclk`` drives only the register file and its
+synchronizers and stays within the same limits. The measured figures of the
+signed-off layout are listed below, over every flop of both levels and the
+SRAMs, late arrivals with the 5% derate and early ones with it taken off.
+
++--------+----------------------+----------------------+----------------------+
+| Corner | Latest late arrival  | Earliest early       | Skew                 |
+|        | (insertion)          | arrival              |                      |
++========+======================+======================+======================+
+| SS     | 520.3 ps             | 427.3 ps             | 93.0 ps              |
++--------+----------------------+----------------------+----------------------+
+| FF     | 328.6 ps             | 259.8 ps             | 68.8 ps              |
++--------+----------------------+----------------------+----------------------+
 
 3. Port timing
 ==============
@@ -151,14 +163,30 @@ chip's patterns must allow for the inversion of each chain.
 6. Power
 ========
 
-The supply enters on the macro's M9 straps. The chip connects them at feed
-points on a 50 um grid for each rail, 78 for VDD and 65 for VSS on the outline
-of the first placement, which the macro's IR-drop analysis uses in place of the
-chip's bumps. The static IR drop is held to 3% per rail, 1% in the tiles and 2%
-at the top, with each SRAM assumed at 5 mW, and the measured drop is to be taken
-from the routed layout. Idle power is at most 15% and partial-load power at most
-65% of full load. These ratios are measured at TT on standard cells only, with
-the SRAMs excluded, so the figures are estimates.
+The supply enters on the macro's M9 straps, 1.6 um wide at a 10 um pitch. The
+chip connects them at feed points on a 50 um grid for each rail, 72 for VDD and
+55 for VSS on the 581.472 um outline, which the macro's IR-drop analysis uses in
+place of the chip's bumps. The static IR drop is held to 3% per rail, 1% in the
+tiles and 2% at the top, with each SRAM assumed at 5 mW, and the sign-off run
+reads 1.43% on VDD and 1.30% on VSS at the top, and 0.33% in the tile. The
+free rows of the spine hold 129,931 decap cells, 621.5 pF by the measured
+capacitance of each cell.
+
+The standard cells' power at TT, from the activity of three testbench runs on
+the routed netlists, is listed below. The SRAMs are left out, so the ratios are
+estimates.
+
++-------------------------------+----------------+--------------------+
+| Load                          | Power          | Share of full load |
++===============================+================+====================+
+| Full (run ``workload``)       | 93.8 mW        | 100%               |
++-------------------------------+----------------+--------------------+
+| Partial, 50% token duty       | 56.0 mW        | 59.7%              |
+| (run ``partial``)             |                | (at most 65%)      |
++-------------------------------+----------------+--------------------+
+| Idle (run ``idle``)           | 9.2 mW         | 9.8%               |
+|                               |                | (at most 15%)      |
++-------------------------------+----------------+--------------------+
 
 7. Views
 ========
@@ -246,13 +274,13 @@ transition of 0 ps.
 +----------+------------+--------+-------------+-------------+
 | View     | Clock      | Corner | Earliest    | Latest      |
 +==========+============+========+=============+=============+
-| ``tce``  | ``clk``    | SS     | 427.62      | 484.38      |
+| ``tce``  | ``clk``    | SS     | 438.45      | 481.62      |
 +----------+------------+--------+-------------+-------------+
-| ``tce``  | ``hclk``   | SS     | 91.52       | 96.70       |
+| ``tce``  | ``hclk``   | SS     | 54.30       | 58.45       |
 +----------+------------+--------+-------------+-------------+
-| ``tce``  | ``clk``    | FF     | 264.70      | 309.32      |
+| ``tce``  | ``clk``    | FF     | 267.72      | 306.08      |
 +----------+------------+--------+-------------+-------------+
-| ``tce``  | ``hclk``   | FF     | 60.59       | 63.88       |
+| ``tce``  | ``hclk``   | FF     | 35.32       | 38.72       |
 +----------+------------+--------+-------------+-------------+
 
 With propagated clocks a timer takes the arcs as written, with the macro's
@@ -279,7 +307,8 @@ netlist with its SPEF and each view as the one instance of a wrapper, both
 with the hand-off SDC, and fails where a port slack differs by more than 10
 ps or the nominal insertion by more than 2 ps. These limits are derived in
 the Nihal-TCE Specification. On the views of the run in Section 9 the port
-slacks of func mode agreed within 7.97 ps and the insertion within 0.49 ps.
+slacks of func mode agreed within 6.24 ps and the insertion within 0.21 ps,
+and in shift no view was more optimistic than the netlist.
 
 8.2 Constraints
 ---------------
@@ -298,13 +327,13 @@ constraints of the run in Section 9 are listed below in ps.
 +--------------+----------+--------+---------+---------+---------+
 | File         | Clock    | Corner | Early   | Late    | Mean    |
 +==============+==========+========+=========+=========+=========+
-| ``tce``      | ``clk``  | SS     | 439.80  | 506.25  | 473.02  |
+| ``tce``      | ``clk``  | SS     | 437.28  | 507.46  | 472.37  |
 +--------------+----------+--------+---------+---------+---------+
-| ``tce``      | ``hclk`` | SS     | 97.25   | 114.14  | 105.70  |
+| ``tce``      | ``hclk`` | SS     | 61.76   | 73.56   | 67.61   |
 +--------------+----------+--------+---------+---------+---------+
-| ``tce``      | ``clk``  | FF     | 275.26  | 317.47  | 296.37  |
+| ``tce``      | ``clk``  | FF     | 275.55  | 317.02  | 296.28  |
 +--------------+----------+--------+---------+---------+---------+
-| ``tce``      | ``hclk`` | FF     | 63.06   | 73.23   | 68.15   |
+| ``tce``      | ``hclk`` | FF     | 39.52   | 46.38   | 42.92   |
 +--------------+----------+--------+---------+---------+---------+
 | ``tce_tile`` | ``clk``  | SS     | 161.74  | 196.77  | 179.26  |
 +--------------+----------+--------+---------+---------+---------+
@@ -399,39 +428,39 @@ period.
 9.1 Results
 -----------
 
-The run on the hand-off built from the routed views of commit 2702da9 (with
-uncommitted changes to the flow) gave the worst slacks below in ps, over the
+The run on the hand-off built from the routed views of commit 103c115 gave
+the worst slacks below in ps, over the
 three instances. All 3,972 macro pins linked and no check was reported
 open.
 
 +-------------------+-----+----------+----------+---------+----------+---------+
 | Chip flops        | Dir | Clock    | Setup SS | Hold SS | Setup FF | Hold FF |
 +===================+=====+==========+==========+=========+==========+=========+
-| Activation source | in  | ``clk``  | 83.46    | 73.72   | 288.00   | 33.51   |
+| Activation source | in  | ``clk``  | 113.49   | 87.89   | 300.30   | 43.34   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Activation source | out | ``clk``  | 292.15   | 117.10  | 395.14   | 62.17   |
+| Activation source | out | ``clk``  | 277.26   | 136.42  | 384.48   | 71.56   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Weight source     | in  | ``clk``  | 216.13   | 86.00   | 400.52   | 32.85   |
+| Weight source     | in  | ``clk``  | 269.21   | 116.44  | 419.36   | 44.43   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Weight source     | out | ``clk``  | 316.62   | 138.49  | 431.05   | 74.75   |
+| Weight source     | out | ``clk``  | 378.99   | 90.76   | 469.52   | 41.11   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Result sink       | in  | ``clk``  | 87.03    | 105.56  | 241.87   | 46.87   |
+| Result sink       | in  | ``clk``  | 110.54   | 85.27   | 239.60   | 48.44   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Result sink       | out | ``clk``  | 165.74   | 55.47   | 271.44   | 30.12   |
+| Result sink       | out | ``clk``  | 154.92   | 68.89   | 273.59   | 34.44   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Fabric            | in  | ``hclk`` | 799.61   | 60.98   | 983.28   | 20.18   |
+| Fabric            | in  | ``hclk`` | 836.22   | 69.54   | 1009.35  | 23.59   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Fabric            | out | ``hclk`` | 775.93   | 117.01  | 972.32   | 53.03   |
+| Fabric            | out | ``hclk`` | 827.31   | 121.99  | 1003.95  | 55.62   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Reset source      | in  | ``clk``  | 836.79   | none    | 886.63   | none    |
+| Reset source      | in  | ``clk``  | 841.71   | none    | 902.36   | none    |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Test controller   | in  | ``clk``  | 194.35   | 78.13   | 330.99   | 41.18   |
+| Test controller   | in  | ``clk``  | 269.54   | 75.13   | 394.09   | 43.36   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Test controller   | out | ``clk``  | 173.83   | 115.67  | 325.49   | 40.69   |
+| Test controller   | out | ``clk``  | 252.08   | 118.76  | 377.74   | 50.81   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Test controller   | in  | ``hclk`` | 1545.19  | 68.92   | 1609.56  | 26.61   |
+| Test controller   | in  | ``hclk`` | 1531.88  | 84.67   | 1601.96  | 36.25   |
 +-------------------+-----+----------+----------+---------+----------+---------+
-| Test controller   | out | ``hclk`` | 1395.35  | 222.98  | 1537.13  | 103.17  |
+| Test controller   | out | ``hclk`` | 1428.46  | 187.49  | 1555.85  | 85.73   |
 +-------------------+-----+----------+----------+---------+----------+---------+
 
 The ``rst_n`` slack rests on the view's arc, which is optimistic by about

@@ -37,6 +37,7 @@ chains by leaf          global route    -1.9      -1.9      3.0        0        
 chains by leaf          routed          0.0       0.0       5.7                  0      2,781.7     tile_clock_route
 chains by leaf          sign-off        +14.6     0         +5.3                 0      2,755.4     tile_signoff_1
 rebuild, run 2          sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_2
+release rebuild, run 3  sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_3
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
 Area is the cell area with taps, from the stage summary, except in the
@@ -83,6 +84,8 @@ SRAMs in the spine     placement   0           0         26.6                   
 SRAMs in the spine     global      0           0         3.3        0                108,371.0   tce_floorplan_2
 SRAMs in the spine     routed      0           0         3.0        0         0      108,376.5   tce_floorplan_2
 clock balance stage    routed      0           0         3.1        0         0      108,393.2   tce_clock_balance
+release rebuild        routed      0           0         6.1        0         0      108,401.8   signoff_3
+release rebuild        sign-off    +36.1       0         +4.8                 0      108,401.8   signoff_3
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own

@@ -12,19 +12,19 @@ tce,bench_sparse_efficiency_pct,99.836
 tce,bench_sparse_planned_cycles,6101
 tce,bench_workload_end_ns,15682.7
 tce,bench_workload_start_ns,1071.7
-tce,cell_area_um2,5204.9
-tce,core_area_um2,188872
-tce,die_area_um2,188872
+tce,cell_area_um2,5365
+tce,core_area_um2,169086
+tce,die_area_um2,169086
 tce,excepted_endpoints,80
 tce,exceptions,14
-tce,hold_slack_ns,0.000555
+tce,hold_slack_ns,0.004784
 tce,max_delays_ns,1
 tce,period_ns,1
-tce,power_mw,244.33
-tce,setup_slack_ns,0.00463
+tce,power_mw,244.698
+tce,setup_slack_ns,0.036102
 tce,synth_cells,21471
 tce,timed_endpoints,35896
-tce,wire_length_um,1.15622e+06
+tce,wire_length_um,1.07393e+06
 tce_tile,bench_cycles,14612
 tce_tile,bench_macs_per_cycle,252.286
 tce_tile,bench_workload_end_ns,15682.7
