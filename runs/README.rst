@@ -102,3 +102,8 @@ fillers. From ``SRAMs in the spine`` on, the die is 581.472 x 290.79 um, and
 the routed rows are those of the layout tool's plain timer at SS, clipped at
 0, with the routed hold at FF. The clock balance row holds the flow's two
 ECO stages, and its fill places 129,950 decap cells and 23,760 fillers.
+
+``views_against_layout.rpt`` is the whole table of the hand-off view check of
+the release rebuild (record signoff_3), as ``scripts/handoff/compare_timing.py``
+wrote it, and ``signoff.csv`` holds that rebuild's recorded sign-off figures.
+``layout_tile.png`` is drawn by ``make pictures`` from the same run's GDS.
