@@ -141,8 +141,16 @@ writes.
 +-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
 | 0x00C     | INFO     | 3:0   | CHANNELS_PER_GROUP | R      | 12       | Channels per group, G.                   |
 +-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
-| 0x010 to  | none     | 31:0  | none               | R      | 0        | Read 0, writes ignored, OKAY.            |
-| 0xFFC     |          |       |                    |        |          |                                          |
+| 0x010     | NONZERO  | 13:0  | NONZERO            | R      | 0        | From release 1.1. Nonzero activations of |
+|           |          |       |                    |        |          | the last completed layer, over all its   |
+|           |          |       |                    |        |          | groups. 0 before the first.              |
++-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
+| 0x014     | CYCLES   | 31:0  | CYCLES             | R      | 0        | From release 1.1. ``clk`` cycles of the  |
+|           |          |       |                    |        |          | last completed layer, saturating at      |
+|           |          |       |                    |        |          | 0xFFFFFFFF. 0 before the first.          |
++-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
+| 0x018 to  | none     | 31:0  | none               | R      | 0        | Read 0, writes ignored, OKAY. In release |
+| 0xFFC     |          |       |                    |        |          | 1.0 this range starts at 0x010.          |
 +-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
 
 SHAPE is cleared by neither reset. It is unknown after power-up and keeps its
@@ -151,6 +159,17 @@ fields store any value, and the legality check is made at START. REFUSED is
 cleared by ``hresetn``. BUSY has no reset of its own. After ``hresetn`` alone it
 follows the core, and after a core reset it reads 0 once the core has left reset
 and any request found pending has been acknowledged (Section 8).
+
+NONZERO and CYCLES are read-only and ignore writes with OKAY. They hold the
+counts of the last completed layer, and their values change only at the
+``hclk`` edge at which BUSY falls. A read while BUSY is 1 returns the values of
+the layer before, whole. ``hresetn`` clears both to 0, and the core reset leaves
+them as they are. A layer aborted by the core reset, or running across
+``hresetn``, is not reported (Section 8). CYCLES counts the rising ``clk`` edges
+from the first edge of the layer at which ``act_tready`` is 1 to the edge at
+which the ``res_tlast`` beat is taken, both included. The Nihal-TCE
+Specification, Section 9.5, gives the counted window, the crossing and each
+reset's outcome in full.
 
 2.2 Transfers
 -------------
@@ -190,7 +209,8 @@ A layer is run by the steps below.
 #. Take the (2H + 2)(2W + 2) result beats on ``res_``, the last one with
    ``res_tlast``.
 #. BUSY falls no later than 10 ``hclk`` cycles after the ``res_tlast`` beat is
-   accepted, and the next layer can be started.
+   accepted, and the next layer can be started. From release 1.1, NONZERO and
+   CYCLES read the layer's counts from then on.
 
 3.2 Start rules
 ---------------
@@ -444,6 +464,12 @@ The state of the engine is cleared or kept by each reset as below.
 +----------------------------------------------------+------------------------+------------------------+
 | AHB-Lite bus state                                 | Kept                   | Cleared                |
 +----------------------------------------------------+------------------------+------------------------+
+| NONZERO and CYCLES, from release 1.1               | Kept. A layer aborted  | Cleared to 0. A layer  |
+|                                                    | by the reset is not    | running across the     |
+|                                                    | reported               | reset is not reported  |
++----------------------------------------------------+------------------------+------------------------+
+| Layer counts held in the core, from release 1.1    | Kept                   | Kept                   |
++----------------------------------------------------+------------------------+------------------------+
 | Synchronizers                                      | Not reset              | Not reset              |
 +----------------------------------------------------+------------------------+------------------------+
 
@@ -468,6 +494,11 @@ A core reset (``rst_n``) alone has the effects below.
   starting a layer, REFUSED is not set, and BUSY falls within about 10 ``hclk``
   cycles after ``rst_n`` rises.
 - SHAPE keeps its value, so the same layer can be started again by one START.
+- From release 1.1, NONZERO and CYCLES keep their values, and a layer aborted
+  by the reset is not reported. A reset that falls between a layer's
+  ``res_tlast`` beat and the register file's capture of its counts leaves
+  either that layer's counts or the previous values, each whole (Nihal-TCE
+  Specification, Section 9.5).
 
 A fabric reset (``hresetn``) alone has the effects below.
 
@@ -480,6 +511,9 @@ A fabric reset (``hresetn``) alone has the effects below.
   written, because the request is high for at least one ``hclk`` cycle and SHAPE
   is not cleared. BUSY reads 1 from the first transfer after the reset until the
   layer ends.
+- From release 1.1, NONZERO and CYCLES are cleared to 0 and read 0 until a
+  layer started after the reset completes. A layer running across the reset
+  is not reported, because its acknowledge finds the request cleared.
 
 8.4 Both resets together
 ------------------------
@@ -488,7 +522,9 @@ The effects add. The layer is aborted, ``req_h`` and REFUSED are cleared, and
 SHAPE and the weight words are kept. With ``req_h`` cleared, the core finds no
 request when it leaves reset and waits, armed, for the next START. The order in
 which the two resets end is free. A START written after ``hresetn`` has ended is
-refused while BUSY still reads the core reset, and is run once BUSY reads 0.
+refused while BUSY still reads the core reset, and is run once BUSY reads 0. From
+release 1.1, NONZERO and CYCLES read 0 until a layer started after both resets
+completes.
 
 8.5 First cycle after a reset
 -----------------------------
@@ -579,6 +615,14 @@ below.
 +----------------------------------------------+------------------------------------------------------+
 | Both resets released in either order         | Free. A START is refused while BUSY still reads the  |
 |                                              | core reset.                                          |
++----------------------------------------------+------------------------------------------------------+
+| Read of NONZERO or CYCLES at the end of a    | From release 1.1. The values of the layer before     |
+| layer, while the register file takes the     | while BUSY reads 1, whole, and the new counts from   |
+| layer's counts                               | the first read with BUSY at 0. Never a mix of old    |
+|                                              | and new bits.                                        |
++----------------------------------------------+------------------------------------------------------+
+| Write to NONZERO or CYCLES                   | From release 1.1. Ignored with OKAY, and REFUSED is  |
+|                                              | not set.                                             |
 +----------------------------------------------+------------------------------------------------------+
 
 10. Tile ports

@@ -69,7 +69,8 @@ floorplan scripts use to find them.
 | Unit                 | Instance (module)                    | Function                                       |
 +======================+======================================+================================================+
 | Register file        | ``u_regfile`` (``tce_regfile``), on  | AHB-Lite slave with CTRL, STATUS, SHAPE and    |
-|                      | ``hclk``                             | INFO. Holds the start request.                 |
+|                      | ``hclk``                             | INFO, and from release 1.1 NONZERO and CYCLES. |
+|                      |                                      | Holds the start request.                       |
 +----------------------+--------------------------------------+------------------------------------------------+
 | Core control         | ``u_control`` (``tce_core_control``) | Start handshake, shape capture, layer start    |
 |                      |                                      | and done.                                      |
@@ -99,6 +100,10 @@ floorplan scripts use to find them.
 +----------------------+--------------------------------------+------------------------------------------------+
 | Result stream        | ``u_result`` (``tce_result_stream``) | Four-entry skid buffer and output register     |
 |                      |                                      | driving ``res_`` at the east edge.             |
++----------------------+--------------------------------------+------------------------------------------------+
+| Layer counters       | ``u_counters``                       | From release 1.1. Counts the nonzero tokens    |
+|                      | (``tce_layer_counters``)             | and the cycles of each layer for NONZERO and   |
+|                      |                                      | CYCLES (Section 9.5).                          |
 +----------------------+--------------------------------------+------------------------------------------------+
 
 Data flows from west to east. The feeder takes activation beats at the west edge
@@ -148,6 +153,10 @@ The units exchange the signals below. All are on ``clk`` and active high.
 | result stream | control        | ``layer_done``                     | One-cycle pulse after the ``res_tlast``  |
 |               |                |                                    | beat is accepted.                        |
 +---------------+----------------+------------------------------------+------------------------------------------+
+
+From release 1.1 the layer counters also observe ``layer_start``,
+``layer_running``, ``layer_done``, ``act_tready``, ``tok_valid`` and
+``tok_zero``, and drive nothing but the register file.
 
 3. Activation stream and feeder
 ===============================
@@ -770,6 +779,170 @@ The crossing paths in both directions are bounded by a maximum delay of one
 one ``hclk`` cycle before the START and sampled at least two ``clk`` cycles
 after ``req_h`` rises, so it is stable when captured.
 
+9.5 Layer counters
+------------------
+
+From release 1.1 the engine counts, for every layer it completes, the nonzero
+activations that it broadcast and the ``clk`` cycles that the layer took. The
+counts are read from the two registers below. Both are read-only, writes to
+them are ignored with an OKAY response, and bits not listed read 0. No port is
+added or changed.
+
++-------------+---------+-------+----------------------------------------+----------------------------------------+
+| Register    | Offset  | Bits  | Content                                | Width                                  |
++=============+=========+=======+========================================+========================================+
+| NONZERO     | 0x010   | 13:0  | Tokens broadcast with a nonzero        | The largest legal layer, 15 x 15 x 64, |
+|             |         |       | activation in the layer, over all its  | has 14,400 activations, below 2^14 =   |
+|             |         |       | groups.                                | 16,384, so 14 bits never wrap.         |
++-------------+---------+-------+----------------------------------------+----------------------------------------+
+| CYCLES      | 0x014   | 31:0  | ``clk`` cycles of the layer, counted   | 32 bits, saturating at 0xFFFFFFFF. A   |
+|             |         |       | as defined below.                      | layer has no time limit, so a stalled  |
+|             |         |       |                                        | layer reaches it after about 4.3 s.    |
++-------------+---------+-------+----------------------------------------+----------------------------------------+
+
+CYCLES counts the rising ``clk`` edges from the first to the last of the two
+edges below, both included, so a testbench can count it from its own view of
+the ports.
+
+- The first is the first edge of the layer at which ``act_tready`` is 1.
+  ``act_tready`` is low from the last beat of a layer until the next layer has
+  computed its beat count, so this is the first such edge after the START. It
+  is counted whether or not ``act_tvalid`` is high at it.
+- The last is the edge at which the ``res_tlast`` beat is taken, with
+  ``res_tvalid``, ``res_tready`` and ``res_tlast`` all 1.
+
+Cycles in which the source withholds beats or the consumer holds
+``res_tready`` low are counted. The runs of Section 8 offer their beats before
+the START, so there the first edge is the one at which the first beat is
+taken, and CYCLES counts the same window as the measured cycles.
+
+Inside ``u_counters`` the cycle counter is cleared by ``layer_start`` and
+counts at each edge at which ``layer_running`` is 1, ``layer_done`` is 0 and
+either ``act_tready`` or ``window_open`` is 1. ``window_open`` is set at every
+edge at which ``act_tready`` is 1 and cleared by ``layer_start``. The counter
+stops at all ones. ``layer_done`` is high in the cycle after the ``res_tlast``
+beat, so the edge that ends that cycle is not counted, and ``layer_running``
+falls at it.
+
+The nonzero counter is cleared by ``layer_start`` and counts at each edge at
+which ``tok_valid`` is 1 and ``tok_zero`` is 0. The feeder broadcasts each
+nonzero activation of the layer once, in its own group, and sends the all-zero
+pixels and the flush as tokens with ``tok_zero`` set (Section 3.3). NONZERO
+therefore equals the number of nonzero activations of the layer, which the
+reference model gives for each case.
+
+Both registers read the counts of the last completed layer, and 0 after
+``hresetn`` until a layer started after it completes. The values that a read
+returns change only at the ``hclk`` edge at which BUSY falls. Every read while
+BUSY reads 1 returns the values of the layer before, whole, with no mix of old
+and new bits, and the first read with BUSY at 0 returns the new layer's counts.
+Apart from the clear by ``hresetn``, the values never change while BUSY reads
+0, so software reads them after the poll of BUSY that ends the layer.
+
+The counts cross from ``clk`` to ``hclk`` as held data, in the steps below.
+
+#. The two counters are never reset, so no reset can change them while the
+   register file takes them. They stop at the layer's end, CYCLES at the
+   ``res_tlast`` beat and NONZERO at the last nonzero token, and hold until the
+   next ``layer_start``.
+#. The flag ``counts_valid`` in ``u_counters`` is cleared by the core reset and
+   by ``layer_start``, and set when the layer completes (``layer_running`` and
+   ``layer_done``), at the edge at which ``ack_c`` rises and ``busy_c`` falls.
+   It tells the register file whether the held counts belong to a completed
+   layer.
+#. ``counts_valid`` crosses through a two-flop synchronizer
+   (``u_regfile.u_counts_valid_sync``), which is never reset.
+#. The flop ``ack_taken``, cleared by ``hresetn``, is set in the ``hclk`` cycle
+   after one in which ``req_h`` and ``ack_h`` are both 1, which is the first
+   cycle with the request withdrawn. In a cycle in which ``ack_taken`` and the
+   synchronized ``counts_valid`` are both 1, the register file loads both
+   counts into its taken pair of registers.
+#. A second, shown pair follows the taken pair in every ``hclk`` cycle in which
+   BUSY is 0 and holds while BUSY is 1. A read returns the shown pair while
+   BUSY is 1 and the taken pair while BUSY is 0. Both pairs are cleared by
+   ``hresetn``.
+
+The scheme is safe for the reasons below.
+
+- ``ack_c`` and ``counts_valid`` rise at the same ``clk`` edge and pass two
+  synchronizers whose paths are bounded by 1,000 ps, less than the 2,500 ps
+  ``hclk`` period. The synchronized flag therefore shows the rise at most one
+  ``hclk`` cycle after ``ack_h`` does, and the capture, one cycle after the
+  acknowledge meets the request, sees it.
+- The counts last change at least one ``clk`` cycle before ``counts_valid``
+  rises, and the capture comes at least two ``hclk`` periods after the flag is
+  first sampled, so every count bit has settled long before it is loaded.
+- The counts stay until the next ``layer_start``, which needs a new request. A
+  START is accepted only while BUSY is 0, and ``ack_h`` holds BUSY at 1 until
+  the withdrawn request has crossed into the core and the fall of ``ack_c``
+  has crossed back, well after the capture.
+- The decision to load is one synchronized bit sampled at one edge, and all 46
+  bits load together, so a capture takes either all of the new counts or none.
+- BUSY reads 1 in the cycle after every capture. Normally ``ack_h`` holds it.
+  Where a core reset clears ``ack_c`` early, the synchronized core reset holds
+  it instead, because the internal reset rises one ``clk`` cycle before it
+  clears ``ack_c``. The taken pair therefore changes only while reads see the
+  shown pair, and the shown pair changes only while BUSY is 0, to the taken
+  values, which gives the read rule above.
+
+The 46 count bits and ``counts_valid`` cross under the bounded crossing of
+Section 9.4, a maximum delay of 1,000 ps without clock latency and no hold
+check, which covers every path between the two clocks. The change adds no
+timing exception.
+
+Each reset alone, and a refused START, act on the two registers as below.
+
++-------------------------------------------+--------------------------------------------------------------------+
+| Event                                     | NONZERO and CYCLES                                                 |
++===========================================+====================================================================+
+| ``hresetn`` alone                         | Cleared to 0, with both pairs and ``ack_taken``. The counts held   |
+|                                           | in the core are kept. A layer that runs across the reset finishes  |
+|                                           | (Section 9.4) but is not reported, because its acknowledge meets   |
+|                                           | no request. Both read 0 until a layer started after the reset      |
+|                                           | completes.                                                         |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, no layer running or     | Unchanged. The registers are in the ``hclk`` domain.               |
+| pending                                   |                                                                    |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, with a layer running or | Unchanged, and the aborted layer is not reported. The reset clears |
+| a START pending                           | ``counts_valid``, which is also 0 from ``layer_start`` on, at      |
+|                                           | least 7 ``clk`` cycles before the core can acknowledge again, so   |
+|                                           | the acknowledge that discards the request after the reset (DR-15)  |
+|                                           | loads nothing.                                                     |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, between the layer's     | Either the completed layer's counts or the previous values, each   |
+| ``res_tlast`` beat and the capture        | whole. The counters keep the layer's counts and the reset clears   |
+|                                           | ``counts_valid``. The counts are loaded only if the acknowledge    |
+|                                           | met the request before the reset withdrew it and the synchronized  |
+|                                           | flag still read 1 at the capture. If the acknowledge never reached |
+|                                           | the register file, the request is discarded after the reset        |
+|                                           | (DR-15) and nothing is loaded.                                     |
++-------------------------------------------+--------------------------------------------------------------------+
+| Both resets together                      | Cleared to 0, as for ``hresetn``.                                  |
++-------------------------------------------+--------------------------------------------------------------------+
+| START refused, REFUSED set                | Unchanged. No request is raised.                                   |
++-------------------------------------------+--------------------------------------------------------------------+
+
+The reference model gives NONZERO exactly. It does not follow the engine cycle
+by cycle, and CYCLES depends on the feeder's start, the first weight-set load,
+the credits at row changes and any back-pressure on either stream, so the model
+gives for CYCLES a lower bound that holds under any back-pressure::
+
+    CYCLES >= max(T + 16, 4 x NG x H x (W + 1) + 4 x (W + 1))
+
+T is the number of tokens of the layer, one for each nonzero activation, one
+for each all-zero pixel of each group and one for the flush. The feeder sends
+at most one token per cycle, and the flush's two exports carry the last 16
+result beats, each taken at an edge of its own after the flush. A layer has NG x
+H x (W + 1) exports, and the banks take four cycles for each and eight for each
+of the last group's last row (Section 7.3). The bound reads 14,417 for the
+``workload`` run, which measured 14,612 cycles, and 5,824 for the ``sparse``
+run, which measured 6,111. The planned cycles of Section 8 are no bound. They
+count each row's second export apart, which dense input hides behind its
+12-cycle pixels, and give 14,824 for the ``workload`` run. A testbench checks
+CYCLES exactly against its own count of edges and NONZERO exactly against the
+model.
+
 10. Floorplan
 =============
 
@@ -938,12 +1111,22 @@ evenly over its 19 core-clock chains. The chains are sized as below.
 +----------------+----------+----------------+--------------------+
 | Top, ``hclk``  | 30       | 1 (index 19)   | 30                 |
 +----------------+----------+----------------+--------------------+
+| Top, ``clk``,  | 5,852    | 19             | at most 309        |
+| release 1.1    |          |                |                    |
++----------------+----------+----------------+--------------------+
+| Top, ``hclk``, | 126      | 1 (index 19)   | 126                |
+| release 1.1    |          |                |                    |
++----------------+----------+----------------+--------------------+
 
 A tile's chain count follows G as ceil(flops / 300), 15 at G = 12.
 ``TILE_SCAN_CHAINS`` and the macro's scan width, 20 + 16 x
 ``TILE_SCAN_CHAINS`` = 260, follow it. The top's flop count is that of its
 synthesis (5,817) with the 17 reset registers of the banks and the result
 stream added since.
+
+From release 1.1 the layer counters add 48 core-clock flops and 96 fabric-clock
+flops (Section 16.12). The release 1.1 rows hold the ECO's chains, in which the
+new flops join the chains of their own clock.
 
 - Chains do not cross clocks. The register file's ``hclk`` flops and their
   synchronizers form chain 19.
@@ -1318,6 +1501,94 @@ row), and the last row's eight-cycle exports (about 68 cycles). The rest is
 pipeline fill and drain. With a single weight bus the first load took 192
 cycles, and the run measured 249.8.
 
+16.12 Layer counters size
+-------------------------
+
+The layer counters of Section 9.5 enter in release 1.1 as an ECO on the routed
+top, so their size is estimated before the ECO and the ECO is held to it. The
+flops are counted from the RTL. The other cells are estimated from the logic,
+about three cells a bit for an incrementer with its clear and enable, one
+AND-OR for each bit of a load or read select, and one inverter for each flop,
+because the ASAP7 flops have only a QN output (Section 16.3). The parts are
+listed below.
+
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Part                           | Clock  | Flops  | Other    | Logic                                    |
+|                                |        |        | cells    |                                          |
++================================+========+========+==========+==========================================+
+| CYCLES counter                 | clk    | 32     | 110      | 32-bit incrementer with clear and        |
+|                                |        |        |          | enable (96), all-ones detect for the     |
+|                                |        |        |          | saturation (11 gates of up to four       |
+|                                |        |        |          | inputs)                                  |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| NONZERO counter                | clk    | 14     | 42       | 14-bit incrementer with clear and enable |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| ``window_open``,               | clk    | 2      | 5        | Set and clear, count enable              |
+| ``counts_valid``               |        |        |          |                                          |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| ``counts_valid`` synchronizer  | hclk   | 2      | 0        |                                          |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| ``ack_taken``                  | hclk   | 1      | 1        | Request and acknowledge, with reset      |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Taken pair                     | hclk   | 46     | 46       | Load select with reset                   |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Shown pair                     | hclk   | 46     | 46       | Load select with reset                   |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Read multiplexer               | hclk   | 0      | 50       | 46 bits selected by BUSY, merged into    |
+|                                |        |        |          | the 32 bits of read data                 |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Address decode                 | hclk   | 1      | 10       | Third ``access_index`` bit, hit and six  |
+|                                |        |        |          | indices                                  |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Flop output inverters          | both   | 0      | 144      | One for each new flop                    |
++--------------------------------+--------+--------+----------+------------------------------------------+
+| Total                          |        | 144    | 454      | About 600 cells with the flops           |
++--------------------------------+--------+--------+----------+------------------------------------------+
+
+The core side has 14 + 32 + 2 = 48 flops on ``clk`` and the register file 2 +
+1 + 2 x 46 + 1 = 96 on ``hclk``. The estimate is 600 cells, flops included, and
+the ECO may add at most twice that, 1,200 cells, with any buffers and repair
+cells that it places.
+
+The nets that the ECO routes are its new nets, about one for each added cell,
+and the existing nets whose pins change. The second are counted below.
+
++------------------------------------------------------------------------------+---------+
+| Nets whose pins change                                                       | Nets    |
++==============================================================================+=========+
+| Read data ``ahb_hrdata[31:0]``, 17 bits of which were tied to 0              | 32      |
++------------------------------------------------------------------------------+---------+
+| Address inputs ``ahb_haddr[4:2]`` and the decode flops ``access_hit`` and    | 6       |
+| ``access_index[1:0]``                                                        |         |
++------------------------------------------------------------------------------+---------+
+| Core signals tapped by the counters: ``act_tready``, ``tok_valid``,          | 7       |
+| ``tok_zero``, ``layer_start``, ``layer_running``, ``layer_done``, ``reset``  |         |
++------------------------------------------------------------------------------+---------+
+| Fabric signals tapped by the register file: ``req_h``, ``ack_h``, BUSY,      | 4       |
+| ``hresetn``                                                                  |         |
++------------------------------------------------------------------------------+---------+
+| Clock leaf nets, 3 for the 48 new ``clk`` sinks and 6 for the 96 new ``hclk``| 18      |
+| sinks at about 16 sinks a leaf, doubled because the ``hclk`` tree grows from |         |
+| 30 to 126 sinks                                                              |         |
++------------------------------------------------------------------------------+---------+
+| Scan links opened where the new flops join a chain, one in each of the 19    | 25      |
+| core-clock chains and one in chain 19, and about 5 nets of the ``scan_en``   |         |
+| tree, which reaches 144 new flops                                            |         |
++------------------------------------------------------------------------------+---------+
+| Total                                                                        | 92      |
++------------------------------------------------------------------------------+---------+
+
+At the estimate the ECO reroutes about 600 + 92 = 692 nets. The ceiling is
+set at twice that, rounded, 1,400 nets, the same margin of 100% as for the
+cells. It still holds at the cell limit, where 1,200 new nets and the 92 above
+make 1,292.
+
+The top's core-clock chains hold at most 306 flops (Section 12). The 48 new
+core-clock flops join them without a new stitch, 48 = 2 x 19 + 10, so ten
+chains take three and nine take two, and no chain exceeds 306 + 3 = 309. A
+restitch would share the 5,852 flops evenly at 308. Chain 19 takes the 96 new
+``hclk`` flops and grows from 30 to 126. Both stay within the limit of 320.
+
 17. Hand-off views
 ==================
 
@@ -1394,3 +1665,7 @@ agreed within 0.49 ps, so 2 ps is kept for it.
 
 The differences measured on the signed-off layout are given in the runs'
 records and in the integration notes.
+
+From release 1.1 the views are written from the layout of the layer counters
+ECO. The ports are those of release 1.0, but every bit of ``ahb_hrdata`` now
+has an arc from ``hclk``, where release 1.0 tied 17 of them to 0.

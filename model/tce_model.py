@@ -26,6 +26,12 @@ MAX_CHANNELS = 64
 CYCLES_PER_EXPORT = 4
 CYCLES_PER_LAST_ROW_EXPORT = 8
 
+# Layer counters, release 1.1
+NONZERO_BITS = 14
+CYCLE_BITS = 32
+CYCLES_SATURATED = (1 << CYCLE_BITS) - 1
+FLUSH_RESULT_BEATS = 16
+
 
 def check_shape(rows, columns, channels):
     if not (1 <= rows <= MAX_ROWS and 1 <= columns <= MAX_COLUMNS and 1 <= channels <= MAX_CHANNELS):
@@ -172,3 +178,41 @@ def token_count(activations, group):
         nonzero = np.count_nonzero(activations[g * group:(g + 1) * group], axis=0)
         total += int(np.maximum(nonzero, 1).sum())
     return total
+
+
+# -----------------------------------------------------------------------------
+# Layer counters
+# -----------------------------------------------------------------------------
+def nonzero_count(activations):
+    """NONZERO of a layer: its nonzero activations, each counted once over all groups."""
+    return int(np.count_nonzero(np.asarray(activations, dtype=np.int64)))
+
+
+def cycles_lower_bound(activations, group):
+    """Least value that CYCLES can read for a layer, under any back-pressure.
+
+    The model does not run the engine cycle by cycle, and CYCLES also
+    contains the feeder's start, the first weight-set load, the credit waits
+    at row changes and every stall of either stream, so no exact figure is
+    given. NONZERO, in contrast, is exact.
+    The bound is the larger of two:
+
+    - one cycle per token, since the feeder sends at most one a cycle, and
+      the 16 result beats of the flush's two exports, which follow it;
+    - the bank rate, four cycles per export and eight per export of the last
+      group's last row, over NG x H x (W+1) exports.
+
+    The planned cycles of the sparse figure are no bound: they count each
+    row's second export apart, which dense pixels hide.
+    """
+    activations = np.asarray(activations, dtype=np.int64)
+    channels, rows, columns = activations.shape
+    tokens = token_count(activations, group) + FLUSH_RESULT_BEATS
+    exports = group_count(channels, group) * rows * (columns + 1)
+    last_row = (columns + 1) * (CYCLES_PER_LAST_ROW_EXPORT - CYCLES_PER_EXPORT)
+    return max(tokens, CYCLES_PER_EXPORT * exports + last_row)
+
+
+def cycles_register(cycles):
+    """CYCLES as read for a layer of the given length: it stops at all ones."""
+    return min(int(cycles), CYCLES_SATURATED)

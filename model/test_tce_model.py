@@ -9,6 +9,7 @@ import unittest
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import gen_cases  # noqa: E402
 import tce_model  # noqa: E402
 
 
@@ -52,6 +53,11 @@ class OnePixel(unittest.TestCase):
         self.assertEqual(tce_model.planned_cycles(self.activations, 8), 16)
         self.assertEqual(tce_model.token_count(self.activations, 8), 2)
 
+    def test_counters(self):
+        # Two tokens and the flush's 16 beats, above two exports of eight cycles
+        self.assertEqual(tce_model.nonzero_count(self.activations), 1)
+        self.assertEqual(tce_model.cycles_lower_bound(self.activations, 8), 18)
+
 
 class FourPixels(unittest.TestCase):
     """H = W = 2, C = 2: overlapping windows and two input channels."""
@@ -92,6 +98,51 @@ class FourPixels(unittest.TestCase):
         # Two groups of one channel: group 0 rows at 12 each, group 1 rows 0 and 1.
         self.assertEqual(tce_model.planned_cycles(self.activations, 1), 12 + 12 + 12 + 24)
         self.assertEqual(tce_model.token_count(self.activations, 1), 1 + 4 + 4)
+
+    def test_counters(self):
+        self.assertEqual(tce_model.nonzero_count(self.activations), 5)
+        # One group: three exports at 4 cycles and the last row's three at 8
+        self.assertEqual(tce_model.cycles_lower_bound(self.activations, 8), 4 * 3 + 8 * 3)
+        # Two groups: nine exports at 4 and three at 8, above 9 tokens and 16 beats
+        self.assertEqual(tce_model.cycles_lower_bound(self.activations, 1), 4 * 9 + 8 * 3)
+
+
+class LayerCounters(unittest.TestCase):
+    """NONZERO and CYCLES against the largest layer and the measured runs."""
+
+    # Cycles of the workload and sparse runs at G = 12, Nihal-TCE Specification, Section 8
+    GROUP = 12
+    WORKLOAD_CYCLES = 14612
+    SPARSE_CYCLES = 6111
+
+    def case_activations(self, name):
+        entry = next(case for case in gen_cases.LIST if case[0] == name)
+        _, rows, columns, channels, pattern, density, _, seed = entry
+        return gen_cases.activations_of(rows, columns, channels, pattern, density, seed, self.GROUP)
+
+    def test_widths(self):
+        largest = np.ones((tce_model.MAX_CHANNELS, tce_model.MAX_ROWS, tce_model.MAX_COLUMNS), dtype=np.int64)
+        self.assertEqual(tce_model.nonzero_count(largest), 14400)
+        self.assertLess(tce_model.nonzero_count(largest), 1 << tce_model.NONZERO_BITS)
+        self.assertEqual(tce_model.cycles_register(7), 7)
+        self.assertEqual(tce_model.cycles_register(0xFFFFFFFF), 0xFFFFFFFF)
+        self.assertEqual(tce_model.cycles_register((1 << 32) + 5), 0xFFFFFFFF)
+
+    def test_workload(self):
+        activations = self.case_activations("dense")
+        bound = tce_model.cycles_lower_bound(activations, self.GROUP)
+        self.assertEqual(tce_model.nonzero_count(activations), 14400)
+        self.assertEqual(bound, 14400 + 1 + 16)
+        self.assertLessEqual(bound, self.WORKLOAD_CYCLES)
+        # the sparse plan overshoots dense input, so it cannot serve as the bound
+        self.assertGreater(tce_model.planned_cycles(activations, self.GROUP), self.WORKLOAD_CYCLES)
+
+    def test_sparse(self):
+        activations = self.case_activations("sparse")
+        bound = tce_model.cycles_lower_bound(activations, self.GROUP)
+        self.assertEqual(tce_model.nonzero_count(activations), 3666)
+        self.assertEqual(bound, 4 * 6 * 15 * 16 + 4 * 16)
+        self.assertLessEqual(bound, self.SPARSE_CYCLES)
 
 
 if __name__ == "__main__":
