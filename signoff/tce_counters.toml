@@ -1,3 +1,4 @@
+# Release 1.1: the layer counters, patched into the routed top of release 1.0
 include = "signoff/tce.limits.toml"
 design = "designs/tce_counters.json"
 
@@ -36,16 +37,6 @@ names = [
 ]
 reason = "The shape fixes the beat count, so act_tlast steers nothing. The registers take word transfers alone, so haddr[1:0] and htrans[0] select nothing, and write data outside the register fields is ignored."
 
-[[allow]]
-what = "constant_output"
-names = [
-    "ahb_hrdata[4]", "ahb_hrdata[5]", "ahb_hrdata[6]", "ahb_hrdata[7]", "ahb_hrdata[12]",
-    "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[23]", "ahb_hrdata[24]",
-    "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
-    "ahb_hrdata[30]", "ahb_hrdata[31]"
-]
-reason = "Register bits outside the defined fields read 0."
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.ack_c", "u_control.busy_c", "u_regfile.req_h"]
@@ -61,6 +52,17 @@ reason = "The asynchronous core reset enters its own two-flop synchronizer."
 scheme = "reset"
 from = ["u_reset_sync.reset_q"]
 reason = "The core's internal reset reaches the fabric clock only through the register file's two-flop synchronizer, which makes BUSY read 1 while the core is in reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.counts_valid"]
+reason = "Release 1.1: the flag that the held layer counts belong to a completed layer, through a two-flop synchronizer on the fabric clock."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.nonzero_count", "u_counters.cycle_count"]
+to = ["u_regfile.taken_nonzero", "u_regfile.taken_cycles"]
+reason = "Release 1.1: the counts are held in the core from the layer's end until the next layer starts, and are taken one fabric cycle after the acknowledge meets the request, when the synchronized counts_valid is 1."
 
 [[crossing]]
 scheme = "qualified"
@@ -207,6 +209,38 @@ sources.VSS = [
     ["M9", 550.0, 200.0],
     ["M9", 550.0, 250.0]
 ]
+
+# The ECO starts from the routed database of release 1.0
+[frozen]
+start = "build/tce/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_counters.*", "u_regfile.taken_*", "u_regfile.shown_*", "u_regfile.ack_taken*",
+    "u_regfile.u_counts_valid_sync.*", "u_regfile.access_index*2*",
+    "_42510_", "rebuffer17501", "_42125_", "_42124_", "_42143_", "_26949_", "_42140_", "_42141_",
+    "_42142_", "_42139_", "_42131_", "_42138_", "_42137_", "_42134_", "_42133_", "_42132_",
+    "_42135_", "rebuffer21282", "_42136_", "rebuffer21279", "rebuffer21280", "_37682_", "_37683_",
+    "_37684_", "_37685_", "_37686_", "_37687_", "_37688_", "_37678_", "_37679_", "_37680_",
+    "_37681_", "_37670_", "_37671_", "_37672_", "_37673_", "_37669_", "_37668_", "_37667_",
+    "_37666_", "_26945_", "_26942_", "_26939_", "_26943_", "_26959_", "_26961_", "_42511_",
+    "_26963_", "_26965_", "_26967_", "_26969_", "_26948_", "_26941_", "_26946_", "_26971_",
+    "_26973_", "_26975_", "_26951_", "_26953_", "_26940_", "_26936_", "_26955_", "_26957_",
+    "remap32018", "remap32017"
+]
+reason = "The new flops of the counters and the register file are added sinks of existing clock leaves. The other names are the released gates and buffers of the changed registers' and read data's old cones, which the ECO removes as dead logic (listed in the ECO record). Fill and decap cells are taken out where the new cells stand and the gaps filled again."
+
+# Goals of the ECO, from the estimate of the specification (Section 16.12)
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
 
 # Faults of the plan's first draft, each caught by a run of the testbench
 [[fault]]

@@ -45,8 +45,8 @@ diff -ruN a/rtl/tce.sv b/rtl/tce.sv
  endmodule
 diff -ruN a/rtl/tce_layer_counters.sv b/rtl/tce_layer_counters.sv
 --- a/rtl/tce_layer_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tce_layer_counters.sv	2026-12-25 11:34:21.878242448 +0000
-@@ -0,0 +1,80 @@
++++ b/rtl/tce_layer_counters.sv	2026-12-25 11:55:36.335167019 +0000
+@@ -0,0 +1,100 @@
 +// ============================================================================
 +// tce_layer_counters.sv : nonzero activations and core cycles of each layer
 +// ============================================================================
@@ -99,11 +99,31 @@ diff -ruN a/rtl/tce_layer_counters.sv b/rtl/tce_layer_counters.sv
 +  // --------------------------------------------------------------------------
 +  // Counters, never reset
 +  // --------------------------------------------------------------------------
++  // The cycle count steps byte by byte, each byte when all below it are full,
++  // which keeps the 32-bit increment and its saturation within the cycle.
++  localparam int BYTES = CYCLE_BITS / 8;
++
++  logic [BYTES-1:0] byte_full;
++  logic [BYTES-1:0] byte_step;
++
++  assign byte_step[0] = count_cycle & ~(&byte_full);
++
++  for (genvar index = 0; index < BYTES; index++) begin : g_byte
++    assign byte_full[index] = &cycle_count[8*index +: 8];
++    if (index > 0) begin : g_carry
++      assign byte_step[index] = byte_step[index-1] & byte_full[index-1];
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (layer_start) begin
 +      cycle_count <= '0;
-+    end else if (count_cycle & ~(&cycle_count)) begin
-+      cycle_count <= cycle_count + 1'b1;
++    end else begin
++      for (int index = 0; index < BYTES; index++) begin
++        if (byte_step[index]) begin
++          cycle_count[8*index +: 8] <= cycle_count[8*index +: 8] + 1'b1;
++        end
++      end
 +    end
 +  end
 +
