@@ -23,6 +23,8 @@ help:
 	@echo "pictures: layout pictures of both levels from their GDS"
 	@echo "signoff: every level through sign-off and the own checks"
 	@echo "handoff: handoff handoff-check handoff-check-bad-view chip-timing chip-timing-bad handoff-clean"
+	@echo "eco:  eco-src eco-synth eco-layout eco-views eco-signoff eco-scan-sim eco-checks"
+	@echo "      eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco (release 1.1)"
 
 include tools/tools.mk
 
@@ -140,14 +142,15 @@ ci:
 # ============================================================================
 # Each level is rebuilt where its inputs changed, the tile is signed off
 # before the top reads its report, and the own checks, the hand-off folder
-# with its checks and the layout pictures follow. Give SIGNOFF_FLAGS=--record
-# to renew runs/signoff.csv.
+# with its checks and the layout pictures follow. Release 1.1, the ECO on
+# the routed top, then goes through the same steps. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=0; \
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
-	    pictures; do \
+	    pictures eco-signoff eco-scan-sim eco-checks eco-handoff eco-handoff-check eco-chip-timing eco-pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

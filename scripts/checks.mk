@@ -14,6 +14,7 @@ CHECKS_TILE_LEF   ?= $(CHECKS_TILE_BUILD)/views/tce_tile.lef
 CHECKS_SDC_func   := constraints/tce.func.sdc
 CHECKS_SDC_shift  := constraints/tce.shift.sdc
 CHECKS_BENCH      := tb/tce_tb.sv
+CHECKS_PACKAGE    ?= rtl/tce_pkg.sv
 
 .PHONY: checks check-flat-timing check-clock-tree check-power check-vt-mix check-tile-floorplan \
         check-reset check-decap checks-clean
@@ -163,7 +164,7 @@ define power_run
 check-power-$(1): $(CHECKS_LEVELS) $(CHECKS_MODELS)
 	$$(call checks_need,$(CHECKS_NETLISTS) $(CHECKS_TOP_SPEF_TT) $(CHECKS_TILE_SPEF_TT))
 	@mkdir -p $(CHECKS_POWER)/$(1)
-	@printf '%s\n' $(CHECKS_MODELS) rtl/tce_pkg.sv $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) \
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_PACKAGE) $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) \
 	    $(CHECKS_BENCH) > $(CHECKS_POWER)/$(1)/netlists.f
 	@$$(call check_bench,$(CHECKS_POWER)/$(1)/netlists.f,tce_tb,$(CHECKS_POWER)/$(1)/bench.log,+test=$(1))
 	@from=$$$$(awk '$$$$1 == "FIGURE" && $$$$2 == "$(1)_start_ns" {printf "%d", $$$$3 * 1000 + 0.5}' \
@@ -216,7 +217,7 @@ check-reset: $(CHECKS_MODELS)
 	$(call checks_need,$(CHECKS_RESET_RTL) $(CHECKS_RESET_TOP_NETLIST) $(CHECKS_RESET_TILE_NETLIST))
 	@mkdir -p $(CHECKS_RESET)
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_RESET_RTL) $(CHECKS_RESET_BENCH) > $(CHECKS_RESET)/rtl.f
-	@printf '%s\n' $(CHECKS_MODELS) rtl/tce_pkg.sv $(CHECKS_RESET_TILE_NETLIST) $(CHECKS_RESET_TOP_NETLIST) \
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_PACKAGE) $(CHECKS_RESET_TILE_NETLIST) $(CHECKS_RESET_TOP_NETLIST) \
 	    $(CHECKS_RESET_BENCH) > $(CHECKS_RESET)/netlists.f
 	@status=0; \
 	( $(call check_reset,$(CHECKS_RESET)/rtl.f,tce_reset_tb,$(CHECKS_RESET)/rtl.log,reset_known_rtl) ) \

@@ -3,7 +3,8 @@
 # ============================================================================
 """Draw a GDS with the kit's layer properties, showing only the layers given
 as NAME=RRGGBB, each filled solid. Run with klayout -zz -r, with the
-settings in the environment: GDS, LYP, SHOW, OUT, WIDTH, HEIGHT.
+settings in the environment: GDS, LYP, SHOW, OUT, WIDTH, HEIGHT, and
+optionally WINDOW as x1,y1,x2,y2 in microns to draw that area alone.
 """
 
 import os
@@ -20,6 +21,24 @@ if missing:
 for name in ("GDS", "LYP"):
     if not os.path.isfile(os.environ[name]):
         print(f"ERROR {os.environ[name]} is missing")
+        sys.exit(2)
+
+
+def read_window(text):
+    try:
+        x1, y1, x2, y2 = (float(value) for value in text.split(","))
+    except ValueError:
+        return None
+    if x2 <= x1 or y2 <= y1:
+        return None
+    return pya.DBox(x1, y1, x2, y2)
+
+
+window = None
+if os.environ.get("WINDOW"):
+    window = read_window(os.environ["WINDOW"])
+    if window is None:
+        print(f"ERROR WINDOW {os.environ['WINDOW']} is not x1,y1,x2,y2 with x1 < x2 and y1 < y2")
         sys.exit(2)
 
 colors = {}
@@ -51,6 +70,9 @@ if absent:
     sys.exit(1)
 
 view.set_config("background-color", "#000000")
-view.zoom_fit()
+if window is None:
+    view.zoom_fit()
+else:
+    view.zoom_box(window)
 view.save_image(os.environ["OUT"], int(os.environ["WIDTH"]), int(os.environ["HEIGHT"]))
 print(f"wrote {os.environ['OUT']}")

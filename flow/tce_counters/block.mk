@@ -60,7 +60,7 @@ eco_layout = $(call layout,$(1),$(2),FLOW_BUILD=$(ECO) SDC=$(TCE_SDC) \
 # The cones of every changed endpoint, from the two synthesized netlists
 ECO_RELEASED_SYNTH ?= $(TCE)/1_synth.v
 ECO_START          ?= $(TCE)/6_final.odb
-ECO_CHAINS_IN      ?= $(TCE_CHAINS)
+ECO_CHAINS_IN      ?= $(TCE)/3_place.chains
 ECO_PATCH_LIBS     := $(LIBS_SS) $(TCE_MACRO_LIBS_SS)
 
 $(ECO)/patch.tcl: $(ECO_RELEASED_SYNTH) $(ECO)/1_synth.v $(ECO_FLOW)/eco_patch.py
@@ -133,3 +133,4 @@ eco-views: $(ECO_VIEWS)
 eco-signoff: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO_VIEWS) tile-views
 	signoff run $(ECO_SIGNOFF) --out $(ECO)/signoff_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
+include flow/tce_counters/release.mk

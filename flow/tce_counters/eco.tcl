@@ -333,13 +333,34 @@ proc nearest_flop {inst domain} {
     return $best
 }
 
+# The new flops of each scan enable net share one buffer of their own, so
+# that the released net takes a single new load.
+set enable_groups {}
 foreach entry $new_flops {
     lassign $entry inst domain
     set model [nearest_flop $inst $domain]
-    foreach pin {CLK SE} {
-        [$inst findITerm $pin] connect [[$model findITerm $pin] getNet]
-    }
+    [$inst findITerm CLK] connect [[$model findITerm CLK] getNet]
+    dict lappend enable_groups [[$model findITerm SE] getNet] $inst
 }
+set enable_count 0
+dict for {net insts} $enable_groups {
+    set buffer [add_inst BUFx2_ASAP7_75t_L "eco_scan_enable_[incr enable_count]"]
+    set branch [odb::dbNet_create $block "eco_scan_enable_net_$enable_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set xs 0
+    set ys 0
+    foreach inst $insts {
+        [$inst findITerm SE] connect $branch
+        lassign [centre $inst] x y
+        incr xs $x
+        incr ys $y
+    }
+    $buffer setLocation [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+note "scan enable: $enable_count buffers for the new flops"
 
 # ============================================================================
 # Scan chains
@@ -372,9 +393,11 @@ proc chain_end {chain} {
     error "eco: scan_out\[$chain\] has no output buffer"
 }
 
+set chain_nets {}
 proc append_to_chain {chain insts} {
     set entry [chain_end $chain]
     set net [$entry getNet]
+    lappend ::chain_nets [$net getName]
     foreach inst $insts {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -459,6 +482,31 @@ if {$longest > $chain_limit} { error "eco: a chain holds $longest flops, over $c
 # ============================================================================
 # Routing of the changes
 # ============================================================================
+# Released nets that gained or lost a pin lose their wires, so that the
+# router connects them anew.
+set start_nets {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {![string match eco_* [$net getName]]} { dict set start_nets [$net getName] 1 }
+    }
+}
+foreach name [concat $unread $chain_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set start_nets $name 1 }
+}
+set rewired 0
+foreach name [dict keys $start_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+note "routing: $rewired released nets rewired"
+
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer_routed \
     -output_drc [file join [reports_dir] eco_route.drc.rpt] -verbose 1

@@ -4,7 +4,7 @@
 # ============================================================================
 """Write the manifest of the hand-off folder: one line per file with its
 level, view, corner, mode, size and SHA-256, under the commit that the
-files were built from."""
+files were built from and, where one is given, the release."""
 
 import argparse
 import datetime
@@ -56,6 +56,8 @@ def git(*arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default=os.environ.get("HANDOFF_RELEASE"),
+                        help="release that the folder carries (default: $HANDOFF_RELEASE, else none)")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
@@ -74,13 +76,16 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     with open(options.out, "w") as out:
         out.write("Nihal-TCE hand-off\n\n")
+        if options.release:
+            out.write(f"release  {options.release}\n")
         out.write(f"commit   {commit} ({state})\n")
         out.write(f"written  {written}\n")
         out.write("timing   Liberty views are written from the func constraints; the SDC\n")
         out.write("         files carry both modes, with port budgets as numbers per corner\n\n")
         for row in [header] + rows:
             out.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
-    print(f"{options.out}: {len(rows)} files, commit {commit[:12]} ({state})")
+    release = f"release {options.release}, " if options.release else ""
+    print(f"{options.out}: {len(rows)} files, {release}commit {commit[:12]} ({state})")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,74 @@
+# ============================================================================
+# release.mk : checks, hand-off and pictures of release 1.1
+# ============================================================================
+# Each target runs the release 1.0 target of the same job in a sub-make,
+# pointed at the patched top. The tile stays as released.
+ECO_RELEASE      := 1.1
+ECO_BENCH        := $(ECO_SRC)/tb/tce_tb.sv
+ECO_HANDOFF      := $(BUILD)/handoff_$(ECO_RELEASE)
+ECO_HANDOFF_WORK := $(BUILD)/handoff_$(ECO_RELEASE)_work
+
+.PHONY: eco-checks eco-scan-sim eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of the patched top are measured here, by
+# check-clock-tree over every flop and SRAM of the flat macro, the new
+# flops included.
+eco-checks: $(ECO_VIEWS) $(ECO)/1_synth.v
+	$(MAKE) --no-print-directory checks CHECKS=$(ECO)/checks CHECKS_TOP_BUILD=$(ECO) \
+	    CHECKS_BENCH=$(ECO_BENCH) CHECKS_PACKAGE=$(ECO_SRC)/rtl/tce_pkg.sv \
+	    CHECKS_RESET_RTL='$(strip $(ECO_RTL))' CHECKS_RESET_TOP_NETLIST=$(ECO)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+eco-scan-sim: $(ECO)/views/tce.v $(ECO)/6_final.odb
+	$(MAKE) --no-print-directory top-scan-sim TCE_SCAN_NETLIST=$(ECO)/views/tce.v \
+	    TCE_CHAINS=$(ECO)/6_final.chains TCE_SCAN_SIM=$(ECO)/scan_sim
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The manifest script reads HANDOFF_RELEASE from the environment, where the
+# sub-make puts every variable of its command line. As in handoff.mk, a
+# views folder written before may be named instead of the ECO's.
+ECO_HANDOFF_TOP_VIEWS ?= $(ECO)/views
+ECO_HANDOFF_SETTINGS   = HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
+                         HANDOFF_TOP_VIEWS=$(ECO_HANDOFF_TOP_VIEWS) HANDOFF_RELEASE=$(ECO_RELEASE)
+
+eco-handoff: $(ECO_VIEWS)
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_SETTINGS)
+
+eco-chip-timing:
+	$(MAKE) --no-print-directory chip-timing $(ECO_HANDOFF_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# The close-up frames the west end of the spine, where the new cells are
+# placed, as x1,y1,x2,y2 in microns. It leaves out M4 and M5, whose power
+# stripes would hide the cells and their wires.
+ECO_PICTURE        := doc/layout_top_$(ECO_RELEASE).png
+ECO_CLOSEUP        := runs/layout_counters.png
+ECO_CLOSEUP_WINDOW ?= 0,65,100,115
+ECO_CLOSEUP_SHOW    = M1 drawing=909090$(comma)M2 drawing=3060ff$(comma)M3 drawing=30c060
+
+eco-pictures: $(ECO)/6_final.gds
+	$(call picture,$<,$(TOP_SHOW),$(ECO_PICTURE),1000,500)
+	WINDOW=$(ECO_CLOSEUP_WINDOW) $(call picture,$<,$(ECO_CLOSEUP_SHOW),$(ECO_CLOSEUP),1000,500)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Lock, design and testbench on the patched sources. The mutants run in
+# eco-signoff, outside CI.
+CI_TARGETS += ci-eco
+
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_$(ECO_NAME)
