@@ -222,3 +222,48 @@ listed below.
 |       | outline.                             |          | off configuration and Section    |                                  |
 |       |                                      |          | 11.                              |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+3. Layer counters review
+========================
+
+The layer counters of release 1.1 (Nihal-TCE Specification, Section 9.5) and
+the patched RTL were reviewed in the same way, by directed simulations of the
+engine. The cases were reads in every ``hclk`` cycle around a layer's end, each
+reset alone and both together in mid-layer and in each cycle around the capture
+of the counts, refused STARTs, long result back-pressure across a layer's end,
+the largest legal layer, the counted window with ``act_tvalid`` held low after
+the START, the offsets next to the two registers, and a model in which each
+crossing path is delayed within its 1,000 ps bound. The fault found and its
+cover are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-24 | Layer 2 x 3 x 20 is reported, layer  | Low      | The Interface Specification,     | ``core_reset``: a layer with     |
+|       | 3 x 4 x 24 is started, and rst_n     |          | Section 8.3, and the reset table | rst_n falling in each clk cycle  |
+|       | falls for 8 cycles before the clk    |          | of the Specification, Section    | from 6 before to 14 after its    |
+|       | edge that takes its res_tlast beat.  |          | 9.5, give the outcome by         | res_tlast beat, with STATUS,     |
+|       | The beat is still taken at any of    |          | the edge that takes the          | NONZERO and CYCLES read in every |
+|       | the first five edges after the fall  |          | res_tlast beat, with edges       | hclk cycle and checked against   |
+|       | (Nihal-TCE Interface Specification,  |          | counted as in Section 8.1. The   | this rule and against the        |
+|       | Section 8.1), so every result beat   |          | beat can be taken up to the 5th  | testbench's own counts.          |
+|       | arrives, although its Section 8.3    |          | clk edge after rst_n falls.      |                                  |
+|       | says that res_tlast never comes and  |          | Taken at the 2nd to 5th edge,    |                                  |
+|       | the reset table of Section 9.5 says  |          | the layer is not reported. Taken |                                  |
+|       | that a running layer is not          |          | at the 1st edge, or taken before |                                  |
+|       | reported. With the beat at the 2nd   |          | rst_n falls with BUSY still at 1 |                                  |
+|       | to 5th edge the layer is never       |          | when it falls, either that       |                                  |
+|       | reported. With the beat at the 1st   |          | layer's counts or the previous   |                                  |
+|       | edge it is not reported when both    |          | values are read, each whole. The |                                  |
+|       | crossings have equal delays, but is  |          | RTL is unchanged.                |                                  |
+|       | reported in 8 of the 60 clock        |          |                                  |                                  |
+|       | alignments tried when ``ack_c``      |          |                                  |                                  |
+|       | crosses in 50 ps and                 |          |                                  |                                  |
+|       | ``counts_valid`` in 950 ps, both     |          |                                  |                                  |
+|       | within the 1,000 ps bound. The       |          |                                  |                                  |
+|       | table's other window ends at the     |          |                                  |                                  |
+|       | capture, which the ports do not      |          |                                  |                                  |
+|       | show, so a testbench that counts     |          |                                  |                                  |
+|       | CYCLES from the ports has no rule    |          |                                  |                                  |
+|       | for these layers.                    |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

@@ -479,7 +479,9 @@ The state of the engine is cleared or kept by each reset as below.
 A core reset (``rst_n``) alone has the effects below.
 
 - The running layer is aborted. Result beats stop and that layer's ``res_tlast``
-  never comes. ``act_`` beats not yet taken stay with the source.
+  never comes, unless its beat is taken within the first 5 ``clk`` edges after
+  ``rst_n`` falls, before the stream stops (Section 8.1). ``act_`` beats not yet
+  taken stay with the source.
 - ``act_tready``, ``wgt_tready`` and ``res_tvalid`` go low and come back as
   given in Section 8.1.
 - The weight SRAMs keep their words. The write pointer returns to word 0, so a
@@ -495,10 +497,11 @@ A core reset (``rst_n``) alone has the effects below.
   cycles after ``rst_n`` rises.
 - SHAPE keeps its value, so the same layer can be started again by one START.
 - From release 1.1, NONZERO and CYCLES keep their values, and a layer aborted
-  by the reset is not reported. A reset that falls between a layer's
-  ``res_tlast`` beat and the register file's capture of its counts leaves
-  either that layer's counts or the previous values, each whole (Nihal-TCE
-  Specification, Section 9.5).
+  by the reset is not reported. A layer whose ``res_tlast`` beat is taken at
+  the 2nd to 5th ``clk`` edge after ``rst_n`` falls is not reported either. If
+  the beat was taken before the fall while BUSY still reads 1, or at the 1st
+  edge after it, the registers read either that layer's counts or the previous
+  values, each whole (Nihal-TCE Specification, Section 9.5).
 
 A fabric reset (``hresetn``) alone has the effects below.
 

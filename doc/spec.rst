@@ -905,18 +905,20 @@ Each reset alone, and a refused START, act on the two registers as below.
 | pending                                   |                                                                    |
 +-------------------------------------------+--------------------------------------------------------------------+
 | Core reset alone, with a layer running or | Unchanged, and the aborted layer is not reported. The reset clears |
-| a START pending                           | ``counts_valid``, which is also 0 from ``layer_start`` on, at      |
-|                                           | least 7 ``clk`` cycles before the core can acknowledge again, so   |
-|                                           | the acknowledge that discards the request after the reset (DR-15)  |
-|                                           | loads nothing.                                                     |
+| a START pending, its ``res_tlast`` beat   | ``counts_valid``, which is also 0 from ``layer_start`` on, at      |
+| not taken before the 2nd ``clk`` edge     | least 7 ``clk`` cycles before the core can acknowledge again, so   |
+| after ``rst_n`` falls                     | the acknowledge that discards the request after the reset (DR-15)  |
+|                                           | loads nothing. The ``res_tlast`` beat can still be taken at the    |
+|                                           | 2nd to 5th edge after the fall (Interface Specification, Section   |
+|                                           | 8.1), and such a layer is not reported either (DR-24).             |
 +-------------------------------------------+--------------------------------------------------------------------+
-| Core reset alone, between the layer's     | Either the completed layer's counts or the previous values, each   |
-| ``res_tlast`` beat and the capture        | whole. The counters keep the layer's counts and the reset clears   |
-|                                           | ``counts_valid``. The counts are loaded only if the acknowledge    |
-|                                           | met the request before the reset withdrew it and the synchronized  |
-|                                           | flag still read 1 at the capture. If the acknowledge never reached |
-|                                           | the register file, the request is discarded after the reset        |
-|                                           | (DR-15) and nothing is loaded.                                     |
+| Core reset alone, the layer's             | Either that layer's counts or the previous values, each whole.     |
+| ``res_tlast`` beat taken before ``rst_n`` | The counters keep the layer's counts and the reset clears          |
+| falls, while BUSY still reads 1, or at    | ``counts_valid``. The counts are loaded only if the acknowledge    |
+| the 1st ``clk`` edge after the fall       | met the request before the reset withdrew it and the synchronized  |
+|                                           | flag still read 1 at the capture. Otherwise the request is         |
+|                                           | discarded after the reset (DR-15) and nothing is loaded. Edges     |
+|                                           | are counted as in the Interface Specification, Section 8.1.        |
 +-------------------------------------------+--------------------------------------------------------------------+
 | Both resets together                      | Cleared to 0, as for ``hresetn``.                                  |
 +-------------------------------------------+--------------------------------------------------------------------+
