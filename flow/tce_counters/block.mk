@@ -69,17 +69,24 @@ $(ECO)/patch.tcl: $(ECO_RELEASED_SYNTH) $(ECO)/1_synth.v $(ECO_FLOW)/eco_patch.p
 	    --liberty $(ECO_PATCH_LIBS) --work $(ECO)/patch_work --out $@.new --report $(ECO)/reports/patch.rpt
 	mv $@.new $@
 
-$(ECO)/stamps/6_final: $(ECO_START) $(ECO_CHAINS_IN) $(ECO)/patch.tcl $(ECO_FLOW)/eco.tcl $(TCE_SCRIPTS) \
+$(ECO)/stamps/6_eco: $(ECO_START) $(ECO_CHAINS_IN) $(ECO)/patch.tcl $(ECO_FLOW)/eco.tcl $(TCE_SCRIPTS) \
         $(TCE_SDC) $(TCE_MACRO_VIEWS) FORCE
 	$(call stamp,$(ECO_START) $(ECO_CHAINS_IN) $(ECO)/patch.tcl $(ECO_FLOW)/eco.tcl $(TCE_SCRIPTS) \
 	    $(TCE_SDC) $(TCE_MACRO_VIEWS),$(LIBS_SS) $(LIBS_FF) $(LAYOUT_DONT_USE))
 
-$(ECO)/6_final.odb: $(ECO)/stamps/6_final
+$(ECO)/6_eco.odb: $(ECO)/stamps/6_eco
 	@mkdir -p $(ECO)/logs
 	@echo "ECO of $(TCE_TOP) on its routed database, log $(ECO)/logs/6_eco.log"
 	@$(call eco_layout,$(ECO_FLOW)/eco.tcl,$(ECO)/logs/6_eco.log, \
 	    STAGE_IN=$(ECO_START) PATCH=$(ECO)/patch.tcl CHAINS_IN=$(ECO_CHAINS_IN))
 	$(call clean_log,$(ECO)/logs/6_eco.log,$(LAYOUT_LOG_FAILURES))
+
+# The final database and DEF are written in a session of their own, as in
+# the released flow, before any extraction.
+$(ECO)/6_final.odb: $(ECO)/6_eco.odb $(TCE_FLOW)/final.tcl
+	@echo "final database of the patched $(TCE_TOP), log $(ECO)/logs/6_final.log"
+	@$(call eco_layout,$(TCE_FLOW)/final.tcl,$(ECO)/logs/6_final.log,STAGE_IN=$(ECO)/6_eco.odb)
+	$(call clean_log,$(ECO)/logs/6_final.log,$(LAYOUT_LOG_FAILURES))
 
 eco-layout: $(ECO)/6_final.odb
 

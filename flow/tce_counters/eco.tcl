@@ -10,6 +10,7 @@ open_top_stage_corners [setting STAGE_IN] $repair_corners
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 source [setting PATCH]
+extract_parasitics -ext_model_file [setting RCX_RULES]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -114,10 +115,11 @@ foreach {name master inputs outputs} $eco_gates {
     }
 }
 
-# New registers, as scan flops under their register names
+# New registers, as scan flops under their register names, with the
+# brackets escaped as in every released instance name
 set new_flops {}
 foreach {name master data output clock} $eco_flops {
-    set inst [add_inst [dict get $scan_twins $master] $name]
+    set inst [add_inst [dict get $scan_twins $master] [string map {\[ \\\[ \] \\\]} $name]]
     [$inst findITerm D] connect [reference_net [lrange $data 1 end]]
     [$inst findITerm QN] connect [new_net [lindex $output 1]]
     lappend new_flops [list $inst $clock]
@@ -313,9 +315,31 @@ proc ungated {inst} {
 set old_flops {hclk {} clk {}}
 set fabric_names [lmap cell [all_registers -cells -clock hclk] { get_full_name $cell }]
 foreach inst $start_insts {
-    if {[$inst findITerm SE] eq "NULL" || [[$inst getMaster] isBlock] || ![ungated $inst]} continue
+    if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock] || ![ungated $inst]} continue
     set domain [expr {[string map {\\ {}} [$inst getName]] in $fabric_names ? "hclk" : "clk"}]
     dict lappend old_flops $domain [list $inst {*}[centre $inst]]
+}
+
+# The new core clock flops take leaves near them whose delay lies nearest
+# the median of all ungated leaves, at most leaf_sinks each, so that the
+# counters' flops see about the same clock and no leaf grows much later than
+# the others. The fabric clock has a few leaves only, and its flops take
+# the nearest.
+set leaf_sinks  6
+set leaf_reach  [expr {150 * $dbu}]
+set leaf_added  {}
+set leaf_delays {}
+
+proc leaf_delay {net} {
+    set name [$net getName]
+    if {![dict exists $::leaf_delays $name]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set pin [get_pins "[$driver getName]/[[[$driver getMaster] findMTerm Y] getName]"]
+        dict set ::leaf_delays $name [get_property $pin arrival_max_rise]
+    }
+    dict get $::leaf_delays $name
 }
 
 proc nearest_flop {inst domain} {
@@ -333,34 +357,76 @@ proc nearest_flop {inst domain} {
     return $best
 }
 
-# The new flops of each scan enable net share one buffer of their own, so
-# that the released net takes a single new load.
+proc core_leaf {inst target} {
+    lassign [centre $inst] x y
+    set best ""
+    set score 0
+    foreach entry [dict get $::old_flops clk] {
+        lassign $entry other ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$d > $::leaf_reach} continue
+        set net [[$other findITerm CLK] getNet]
+        if {[dict exists $::leaf_added [$net getName]] && [dict get $::leaf_added [$net getName]] >= $::leaf_sinks} continue
+        set cost [expr {abs([leaf_delay $net] - $target) + 0.1 * $d / $::dbu}]
+        if {$best eq "" || $cost < $score} {
+            set best $net
+            set score $cost
+        }
+    }
+    if {$best eq ""} { error "eco: no clock leaf within reach of [$inst getName]" }
+    return $best
+}
+
+set delays {}
+foreach entry [dict get $old_flops clk] {
+    lappend delays [leaf_delay [[[lindex $entry 0] findITerm CLK] getNet]]
+}
+set delays [lsort -real $delays]
+set target [lindex $delays [expr {[llength $delays] / 2}]]
+note [format "clock: median ungated core leaf delay %.1f ps, %d leaves" $target [dict size $leaf_delays]]
+
+# The new flops of each scan enable net hang on buffers of their own, at
+# most enable_fanout flops each, so that the released net takes a few new
+# loads and its slew stays within the library's limit.
 set enable_groups {}
 foreach entry $new_flops {
     lassign $entry inst domain
     set model [nearest_flop $inst $domain]
-    [$inst findITerm CLK] connect [[$model findITerm CLK] getNet]
+    if {$domain eq "clk"} {
+        set leaf [core_leaf $inst $target]
+    } else {
+        set leaf [[$model findITerm CLK] getNet]
+    }
+    [$inst findITerm CLK] connect $leaf
+    dict incr leaf_added [$leaf getName]
     dict lappend enable_groups [[$model findITerm SE] getNet] $inst
 }
+set enable_fanout 16
 set enable_count 0
 dict for {net insts} $enable_groups {
-    set buffer [add_inst BUFx2_ASAP7_75t_L "eco_scan_enable_[incr enable_count]"]
-    set branch [odb::dbNet_create $block "eco_scan_enable_net_$enable_count"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    set xs 0
-    set ys 0
-    foreach inst $insts {
-        [$inst findITerm SE] connect $branch
-        lassign [centre $inst] x y
-        incr xs $x
-        incr ys $y
+    set insts [lsort -command {apply {{a b} {
+        expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
+    }}} $insts]
+    for {set first 0} {$first < [llength $insts]} {incr first $enable_fanout} {
+        set chunk [lrange $insts $first [expr {$first + $enable_fanout - 1}]]
+        set buffer [add_inst BUFx4_ASAP7_75t_L "eco_scan_enable_[incr enable_count]"]
+        set branch [odb::dbNet_create $block "eco_scan_enable_net_$enable_count"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        set xs 0
+        set ys 0
+        foreach inst $chunk {
+            [$inst findITerm SE] connect $branch
+            lassign [centre $inst] x y
+            incr xs $x
+            incr ys $y
+        }
+        $buffer setLocation [expr {$xs / [llength $chunk]}] [expr {$ys / [llength $chunk]}]
+        $buffer setPlacementStatus PLACED
     }
-    $buffer setLocation [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]
-    $buffer setPlacementStatus PLACED
 }
 detailed_placement
-note "scan enable: $enable_count buffers for the new flops"
+note "clock: the new flops on [dict size $leaf_added] leaves; scan enable: $enable_count buffers"
 
 # ============================================================================
 # Scan chains
@@ -577,4 +643,4 @@ check_placement -verbose
 note "fill: $restored fill and decap cells back in place, [llength $dropped] taken out for good"
 foreach name $dropped { puts $log "  fill removed $name" }
 close $log
-save_stage 6_final
+save_stage 6_eco
