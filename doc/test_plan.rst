@@ -518,3 +518,247 @@ plain behavioural models of the SRAM macro and the clock gate cell.
 | Loader strobe register without reset,            | Monitor reports a differing ``weight_write`` in tile |
 | ``handshake``                                    | 13                                                   |
 +--------------------------------------------------+------------------------------------------------------+
+
+6. Release 1.1 layer counters
+=============================
+
+Release 1.1 adds the read-only registers NONZERO (0x010) and CYCLES (0x014),
+defined in the Nihal-TCE Specification, Section 9.5. Their checks are added to
+the twelve runs, as a patch to the testbench that is applied to the patched
+copy of the sources, so that release 1.0 builds unchanged. The number of runs
+stays at twelve.
+
+6.1 Expected values
+-------------------
+
+The testbench derives both counts from its own view of the ports, with no
+access to the design.
+
+- NONZERO is the number of nonzero bytes among activations 0 to H x W x C - 1
+  of the layer's ``act_`` beats. It must also equal the nonzero count of the
+  case file, or the run fails with a ``bench:`` message.
+- CYCLES is counted by a monitor on ``clk``. It starts at the first edge with
+  ``act_tready`` high after the last ``res_tlast`` beat or after the end of a
+  core reset, counts every edge, and stops at the edge that takes the
+  ``res_tlast`` beat. Both end edges are counted.
+
+A layer that completes at the ports is reported, except in the cases below,
+which follow the resets of the Nihal-TCE Specification, Section 9.5.
+
+- An ``hresetn`` came after the START write of the layer. The counters then
+  read 0 until a layer started after that reset completes.
+- The layer was cut by ``rst_n`` and its ``res_tlast`` beat was not taken, or
+  was taken at the 2nd to 5th ``clk`` edge after ``rst_n`` fell.
+- If the ``res_tlast`` beat was taken at the 1st edge after the fall, or before
+  it while BUSY had not yet been read as 0, either pair is legal. The first
+  read with a known BUSY decides which one, and every later read must agree.
+
+Every read of NONZERO or CYCLES is checked in bus order against STATUS reads
+around it, because a read returns the shown pair while BUSY is 1 and the new
+pair from the cycle in which BUSY falls. BUSY only falls while the testbench
+waits for it, so a counter read followed by a STATUS read of 1 had BUSY at 1,
+and one that follows a STATUS read of 0 had BUSY at 0. A read that lies
+between a STATUS read of 1 and one of 0 may return either the old or the new
+pair, but each of its fields must be one whole value of one of them.
+
+6.2 Checks
+----------
+
+The checks below are added. Each failure prints a ``BENCH FAIL`` line. Every
+wait for BUSY to fall now polls STATUS, NONZERO, STATUS and CYCLES back to
+back, with the next group queued before the last ends, so reads come in every
+``hclk`` cycle of the layer and around its end, except behind the occasional
+transfer to another slave.
+
++------------------------+----------------------------------------------------------------+------------------------+
+| Check                  | Fails when                                                     | Run                    |
++========================+================================================================+========================+
+| Counts of each layer   | A read with BUSY at 0 after a layer's end differs from the     | All twelve, after      |
+|                        | layer's NONZERO or CYCLES as given in Section 6.1. After each  | every layer            |
+|                        | poll both registers are read twice more.                       |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Reads during a layer   | A read with BUSY at 1 differs from the pair of the layer       | All twelve             |
+|                        | before.                                                        |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| No change while idle   | Two reads with BUSY at 0 differ, or the pair has changed after | All twelve, ``idle``   |
+|                        | 6,000 idle cycles.                                             |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Change edge            | A counter read returns another pair than the old one before    | ``handshake``          |
+|                        | the cycle in which BUSY first reads 0, and the new one from it |                        |
+|                        | (Section 6.3).                                                 |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Largest layer          | NONZERO of ``dense`` (15 x 15 x 64) is not 14,400, or CYCLES   | ``workload``,          |
+|                        | differs from the monitor's count.                              | ``sparse`` (3,666)     |
++------------------------+----------------------------------------------------------------+------------------------+
+| Long back-pressure     | ``res_tready`` is held low for 20,000 cycles after the 8th     | ``pressure``           |
+|                        | result beat of ``shape_2x2x20``. CYCLES differs from the       |                        |
+|                        | monitor's count, or the run fails itself if that count is      |                        |
+|                        | below 2^14. The progress check is held off during this stall.  |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| ``hresetn`` in a layer | After a reported ``shape_3x6x64``, NONZERO or CYCLES read in   | ``fabric_reset``       |
+|                        | the first cycles after ``hresetn`` in the next layer, with     |                        |
+|                        | BUSY at 1, are not 0, or that layer is reported.               |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| First cycle after      | After a reported ``shape_1x15x3``, NONZERO or CYCLES read in   | ``fabric_reset``       |
+| ``hresetn``            | the first transfers after an ``hresetn`` of 3 cycles are not   |                        |
+|                        | 0.                                                             |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Across a core reset    | After a reported ``shape_3x6x64``, one of 40 reads back to     | ``core_reset``         |
+|                        | back from the fall of an ``rst_n`` of 8 edges, the first       |                        |
+|                        | ``hclk`` cycle after its rise included, or one of the reads    |                        |
+|                        | until BUSY falls, differs from that pair.                      |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Core reset in a layer  | The pair changes after a layer cut by ``rst_n`` in the result  | ``core_reset``,        |
+|                        | stream, in the ``act_`` stream or at a random point, or after  | ``handshake``          |
+|                        | ``rst_n`` in a start handshake, other than as Section 6.1      |                        |
+|                        | allows.                                                        |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Discarded START        | After ``hresetn``, ``rst_n`` falls 0 to 7 ``clk`` cycles after | ``handshake``          |
+|                        | a START is submitted, so that its request is discarded after   |                        |
+|                        | the reset. NONZERO or CYCLES then read other than 0. The run   |                        |
+|                        | fails itself if no START is discarded.                         |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+| Refused START          | The pair changes after a START refused for an illegal shape,   | ``registers``,         |
+|                        | while BUSY, or while ``rst_n`` is low.                         | ``core_reset``         |
++------------------------+----------------------------------------------------------------+------------------------+
+| Register map           | After a layer, 0x018, 0x01C and the aliases 0x030, 0x034,      | ``registers``          |
+|                        | 0x090, 0x114, 0x410 and 0x814 do not read 0 after a write of   |                        |
+|                        | all ones. A write of all ones or of 0 to NONZERO or CYCLES,    |                        |
+|                        | idle or while BUSY, changes them or sets REFUSED. A read of    |                        |
+|                        | another size than a word does not get ERROR.                   |                        |
++------------------------+----------------------------------------------------------------+------------------------+
+
+6.3 Change edge
+---------------
+
+A poll cannot place the read in the cycle in which BUSY falls, nor the one
+before it, because both lie between a STATUS read of 1 and one of 0. The
+``handshake`` run therefore checks the edge exactly on ``shape_1x1x1`` and
+``shape_2x2x8``. Each layer runs twice after ``hresetn``, with its START
+written on the same ``hclk`` phase (an even ``hclk`` edge of the run) and
+followed by 96 reads back to back. In the first run the reads alternate
+STATUS and a counter, and in the second the order is reversed. Both runs must
+take the same ``clk`` cycles from START to the ``res_tlast`` beat, and the same
+counts, or the run fails itself. Together they give BUSY and a counter in each
+of the 96 cycles. BUSY must read 1 up to a cycle f and 0 from it on, and every
+counter read must return 0 before f and the layer's pair from f on. The runs
+measured f = 21 cycles after the START for ``shape_1x1x1`` (NONZERO 1, CYCLES
+29) and f = 45 for ``shape_2x2x8`` (NONZERO 32, CYCLES 87).
+
+6.4 Faults
+----------
+
+Sixteen faults of the new logic are kept in ``eco/counters/faults`` and listed
+at the end of ``signoff/tce_counters.toml``, each with the run that must fail.
+Each patch applies to the patched copy of the sources with ``patch -p1`` from
+the project's root. Where ``build`` is a link, which ``patch`` does not follow,
+``patch -d build -p2`` applies it. With each applied, the twelve runs gave the
+results below. Runs not named passed.
+
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| Fault                               | Change                       | Named run        | Runs that failed                 |
++=====================================+==============================+==================+==================================+
+| ``cycle_enable_inverted``           | Cycle counter enable         | ``workload``     | All twelve                       |
+|                                     | inverted                     |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``window_includes_done``            | Window also counts the cycle | ``idle``         | All twelve                       |
+|                                     | after the ``res_tlast`` beat |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``window_opens_late``               | Window opens one edge after  | ``partial``      | All twelve                       |
+|                                     | the first with               |                  |                                  |
+|                                     | ``act_tready`` high          |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``saturation_on_low_byte``          | Cycle counter stops when its | ``sparse``       | All but ``idle`` and             |
+|                                     | low byte is full             |                  | ``handshake``                    |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``nonzero_counts_zero_tokens``      | NONZERO also counts tokens   | ``patterns``     | All twelve                       |
+|                                     | with ``tok_zero`` set        |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``nonzero_not_cleared``             | Nonzero counter not cleared  | ``shapes``       | All but ``workload``,            |
+|                                     | at ``layer_start``           |                  | ``partial`` and ``idle``         |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``nonzero_bit13_not_read``          | Read of NONZERO returns bits | ``workload``     | ``workload``                     |
+|                                     | 12:0                         |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``cycles_high_bits_not_read``       | Read of CYCLES returns bits  | ``pressure``     | ``pressure``                     |
+|                                     | 13:0                         |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``valid_kept_through_core_reset``   | ``counts_valid`` not cleared | ``handshake``    | ``handshake``                    |
+|                                     | by the core reset            |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``capture_without_valid``           | Counts taken at every        | ``core_reset``   | ``core_reset``, ``handshake``    |
+|                                     | acknowledge, without         |                  |                                  |
+|                                     | ``counts_valid``             |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``read_select_inverted``            | Read multiplexer select      | ``handshake``    | ``workload``, ``pressure``,      |
+|                                     | inverted                     |                  | ``shapes``, ``patterns``,        |
+|                                     |                              |                  | ``core_reset``,                  |
+|                                     |                              |                  | ``fabric_reset``, ``handshake``  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``shown_follows_while_busy``        | Shown pair loads in every    | ``handshake``    | ``handshake``                    |
+|                                     | cycle                        |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``change_one_cycle_late``           | Read multiplexer selects on  | ``handshake``    | ``handshake``                    |
+|                                     | BUSY registered once         |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``taken_kept_through_fabric_reset`` | Taken pair not cleared by    | ``fabric_reset`` | ``fabric_reset``, ``handshake``  |
+|                                     | ``hresetn``                  |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``shown_kept_through_fabric_reset`` | Shown pair not cleared by    | ``fabric_reset`` | ``fabric_reset``                 |
+|                                     | ``hresetn``                  |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+| ``decode_hits_0x018``               | Decode takes 0x018 as        | ``registers``    | ``registers``                    |
+|                                     | NONZERO and 0x01C as CYCLES  |                  |                                  |
++-------------------------------------+------------------------------+------------------+----------------------------------+
+
+``shown_follows_while_busy`` and ``change_one_cycle_late`` change the value
+only in the cycle before BUSY falls or in the cycle of the fall, so only the
+check of Section 6.3 catches them. ``valid_kept_through_core_reset`` needs a
+request discarded after ``rst_n`` while the core still holds the counts of a
+completed layer and the registers have been cleared by ``hresetn``, which only
+the discarded STARTs of ``handshake`` produce.
+
+6.5 Not covered
+---------------
+
+The items below are not checked.
+
+- CYCLES never reaches 0xFFFFFFFF, which takes about 4.3 s of ``clk``, while
+  the longest run simulates 38 us. A copy in which the counter wraps instead
+  of stopping passed all twelve runs. Bits 15 to 31 of CYCLES are never read
+  as 1, because the longest layer, the held one of ``pressure``, takes 20,132
+  cycles, so a fault confined to them passes as well.
+- Where Section 6.1 allows either pair after a core reset, the testbench
+  cannot tell which one the design must give, because the capture is not seen
+  at the ports. In ``handshake`` 30 such layers were reported and 3 were not,
+  and in ``core_reset`` 3 were reported. The 3 layers of ``handshake`` whose
+  ``res_tlast`` beat was taken at the 3rd or 4th edge after the fall were
+  checked as not reported.
+- The exact change edge is checked on the two layers of Section 6.3 only.
+  Elsewhere the reads in the cycle before BUSY falls and in the cycle of the
+  fall accept either pair.
+
+6.6 Runs made
+-------------
+
+The results below were taken on the patched copy of the sources with this
+testbench.
+
++--------------------------------------------------+------------------------------------------------------+
+| Run                                              | Result                                               |
++==================================================+======================================================+
+| Sign-off checks design, bench and coverage       | All pass. The twelve runs take 7.4 s of simulator    |
+|                                                  | time together, under the 40 s allowed, and the bench |
+|                                                  | check 34 s with its build. Coverage 99.5% of lines   |
+|                                                  | and 99.3% of branches, with every line and branch of |
+|                                                  | the counters and of the register file covered.       |
++--------------------------------------------------+------------------------------------------------------+
+| Twelve runs with each of the sixteen faults      | Each fault fails the runs listed in Section 6.4      |
++--------------------------------------------------+------------------------------------------------------+
+| Twelve runs with the cycle counter wrapping      | All pass (Section 6.5)                               |
+| instead of stopping                              |                                                      |
++--------------------------------------------------+------------------------------------------------------+
+| Sign-off check faults                            | All 19 caught, the sixteen of Section 6.4 and the    |
+|                                                  | three of the plan's first draft, each by its named   |
+|                                                  | run.                                                 |
++--------------------------------------------------+------------------------------------------------------+

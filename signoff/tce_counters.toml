@@ -216,7 +216,7 @@ start = "build/tce/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_counters.*", "u_regfile.taken_*", "u_regfile.shown_*", "u_regfile.ack_taken*",
-    "u_regfile.u_counts_valid_sync.*", "u_regfile.access_index*2*",
+    "u_regfile.u_counts_valid_sync.*", "u_regfile.access_index*2*", "eco_clock_leaf_*",
     "_42510_", "rebuffer17501", "_42125_", "_42124_", "_42143_", "_26949_", "_42140_", "_42141_",
     "_42142_", "_42139_", "_42131_", "_42138_", "_42137_", "_42134_", "_42133_", "_42132_",
     "_42135_", "rebuffer21282", "_42136_", "rebuffer21279", "rebuffer21280", "_37682_", "_37683_",
@@ -227,7 +227,7 @@ except = [
     "_26973_", "_26975_", "_26951_", "_26953_", "_26940_", "_26936_", "_26955_", "_26957_",
     "remap32018", "remap32017"
 ]
-reason = "The new flops of the counters and the register file are added sinks of existing clock leaves. The other names are the released gates and buffers of the changed registers' and read data's old cones, which the ECO removes as dead logic (listed in the ECO record). Fill and decap cells are taken out where the new cells stand and the gaps filled again."
+reason = "The new flops of the register file are added sinks of an existing clock leaf, and those of the counters hang on two added leaf buffers (eco_clock_leaf_*) on the net of the nearest released leaf buffer. The other names are the released gates and buffers of the changed registers' and read data's old cones, which the ECO removes as dead logic (listed in the ECO record). Fill and decap cells are taken out where the new cells stand and the gaps filled again."
 
 # Goals of the ECO, from the estimate of the specification (Section 16.12)
 [[goal]]
@@ -242,15 +242,84 @@ max = 0
 figure = "nets_rerouted"
 max = 1400
 
-# Faults of the plan's first draft, each caught by a run of the testbench
+# Faults of the plan's first draft, each caught by a run of the testbench.
+# They change the released RTL, so the patched copy is made again from it.
 [[fault]]
 patch = "tests/faults/early_credit_last_row.patch"
+build = "make eco-src"
 fails = "bench:run/test=pressure"
 
 [[fault]]
 patch = "tests/faults/no_discard_after_core_reset.patch"
+build = "make eco-src"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
 patch = "tests/faults/shape_cleared_by_fabric_reset.patch"
+build = "make eco-src"
 fails = "bench:run/test=fabric_reset"
+
+# Faults of the release 1.1 counters
+[[fault]]
+patch = "eco/counters/faults/cycle_enable_inverted.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "eco/counters/faults/window_includes_done.patch"
+fails = "bench:run/test=idle"
+
+[[fault]]
+patch = "eco/counters/faults/window_opens_late.patch"
+fails = "bench:run/test=partial"
+
+[[fault]]
+patch = "eco/counters/faults/saturation_on_low_byte.patch"
+fails = "bench:run/test=sparse"
+
+[[fault]]
+patch = "eco/counters/faults/nonzero_counts_zero_tokens.patch"
+fails = "bench:run/test=patterns"
+
+[[fault]]
+patch = "eco/counters/faults/nonzero_not_cleared.patch"
+fails = "bench:run/test=shapes"
+
+[[fault]]
+patch = "eco/counters/faults/nonzero_bit13_not_read.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "eco/counters/faults/cycles_high_bits_not_read.patch"
+fails = "bench:run/test=pressure"
+
+[[fault]]
+patch = "eco/counters/faults/valid_kept_through_core_reset.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "eco/counters/faults/capture_without_valid.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "eco/counters/faults/read_select_inverted.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "eco/counters/faults/shown_follows_while_busy.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "eco/counters/faults/change_one_cycle_late.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "eco/counters/faults/taken_kept_through_fabric_reset.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+patch = "eco/counters/faults/shown_kept_through_fabric_reset.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+patch = "eco/counters/faults/decode_hits_0x018.patch"
+fails = "bench:run/test=registers"
