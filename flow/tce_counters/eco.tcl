@@ -10,7 +10,6 @@ open_top_stage_corners [setting STAGE_IN] $repair_corners
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 source [setting PATCH]
-extract_parasitics -ext_model_file [setting RCX_RULES]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -320,28 +319,12 @@ foreach inst $start_insts {
     dict lappend old_flops $domain [list $inst {*}[centre $inst]]
 }
 
-# The new core clock flops take leaves near them whose delay lies nearest
-# the median of all ungated leaves, at most leaf_sinks each, so that the
-# counters' flops see about the same clock and no leaf grows much later than
-# the others. The fabric clock has a few leaves only, and its flops take
-# the nearest.
-set leaf_sinks  6
-set leaf_reach  [expr {150 * $dbu}]
-set leaf_added  {}
-set leaf_delays {}
-
-proc leaf_delay {net} {
-    set name [$net getName]
-    if {![dict exists $::leaf_delays $name]} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        set pin [get_pins "[$driver getName]/[[[$driver getMaster] findMTerm Y] getName]"]
-        dict set ::leaf_delays $name [get_property $pin arrival_max_rise]
-    }
-    dict get $::leaf_delays $name
-}
-
+# The fabric clock's new flops take the leaf of the nearest released flop.
+# The core clock's new flops, which sit together beside the core control,
+# get leaf buffers of their own, on the input net of the nearest released
+# leaf buffer, so that they see about that leaf's delay without loading it
+# or reaching it over a long wire. The released leaf buffers are sized for
+# their own loads, so the new ones are of the tree's second size.
 proc nearest_flop {inst domain} {
     lassign [centre $inst] x y
     set best ""
@@ -357,33 +340,51 @@ proc nearest_flop {inst domain} {
     return $best
 }
 
-proc core_leaf {inst target} {
-    lassign [centre $inst] x y
-    set best ""
-    set score 0
-    foreach entry [dict get $::old_flops clk] {
-        lassign $entry other ox oy
-        set d [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$d > $::leaf_reach} continue
-        set net [[$other findITerm CLK] getNet]
-        if {[dict exists $::leaf_added [$net getName]] && [dict get $::leaf_added [$net getName]] >= $::leaf_sinks} continue
-        set cost [expr {abs([leaf_delay $net] - $target) + 0.1 * $d / $::dbu}]
-        if {$best eq "" || $cost < $score} {
-            set best $net
-            set score $cost
-        }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    if {$best eq ""} { error "eco: no clock leaf within reach of [$inst getName]" }
-    return $best
+    error "eco: net [$net getName] has no driver"
 }
 
-set delays {}
-foreach entry [dict get $old_flops clk] {
-    lappend delays [leaf_delay [[[lindex $entry 0] findITerm CLK] getNet]]
+set clock_fanout 24
+set core_new {}
+foreach entry $new_flops {
+    lassign $entry inst domain
+    if {$domain eq "clk"} {
+        lappend core_new $inst
+    } else {
+        [$inst findITerm CLK] connect [[[nearest_flop $inst hclk] findITerm CLK] getNet]
+    }
 }
-set delays [lsort -real $delays]
-set target [lindex $delays [expr {[llength $delays] / 2}]]
-note [format "clock: median ungated core leaf delay %.1f ps, %d leaves" $target [dict size $leaf_delays]]
+set core_new [lsort -command {apply {{a b} {
+    expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
+}}} $core_new]
+set clock_count 0
+for {set first 0} {$first < [llength $core_new]} {incr first $clock_fanout} {
+    set chunk [lrange $core_new $first [expr {$first + $clock_fanout - 1}]]
+    set xs 0
+    set ys 0
+    foreach inst $chunk {
+        lassign [centre $inst] x y
+        incr xs $x
+        incr ys $y
+    }
+    set x [expr {$xs / [llength $chunk]}]
+    set y [expr {$ys / [llength $chunk]}]
+    set model [net_driver [[[nearest_flop [lindex $chunk 0] clk] findITerm CLK] getNet]]
+    set buffer [add_inst [lindex $clock_buffers 1] "eco_clock_leaf_[incr clock_count]"]
+    set leaf [odb::dbNet_create $block "eco_clock_leaf_net_$clock_count"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$model findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach inst $chunk {
+        [$inst findITerm CLK] connect $leaf
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    note "clock: eco_clock_leaf_$clock_count beside [$model getName] for [llength $chunk] flops"
+}
 
 # The new flops of each scan enable net hang on buffers of their own, at
 # most enable_fanout flops each, so that the released net takes a few new
@@ -391,15 +392,7 @@ note [format "clock: median ungated core leaf delay %.1f ps, %d leaves" $target 
 set enable_groups {}
 foreach entry $new_flops {
     lassign $entry inst domain
-    set model [nearest_flop $inst $domain]
-    if {$domain eq "clk"} {
-        set leaf [core_leaf $inst $target]
-    } else {
-        set leaf [[$model findITerm CLK] getNet]
-    }
-    [$inst findITerm CLK] connect $leaf
-    dict incr leaf_added [$leaf getName]
-    dict lappend enable_groups [[$model findITerm SE] getNet] $inst
+    dict lappend enable_groups [[[nearest_flop $inst $domain] findITerm SE] getNet] $inst
 }
 set enable_fanout 16
 set enable_count 0
@@ -426,7 +419,7 @@ dict for {net insts} $enable_groups {
     }
 }
 detailed_placement
-note "clock: the new flops on [dict size $leaf_added] leaves; scan enable: $enable_count buffers"
+note "scan enable: $enable_count buffers for the new flops"
 
 # ============================================================================
 # Scan chains
