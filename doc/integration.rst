@@ -477,3 +477,43 @@ time the chip's own wires, parasitics or placement, and its clock branches
 are set delays with no skew or on-chip variation of their own. It covers
 func mode only, and it uses the LEF for pin names and directions, not for
 geometry.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the read-only registers NONZERO (0x010) and CYCLES (0x014)
+to the register map (Nihal-TCE Specification, Section 9.5, and the register
+map of the Nihal-TCE Interface Specification). The change was made as an ECO
+on the routed top of release 1.0, so the items below are unchanged.
+
+- Ports, pin shapes, pin order, outline, layers and supply pins. The LEF of
+  1.1 is identical to that of 1.0.
+- The tile and its views, which 1.1 takes from release 1.0 as they stand.
+- Clocks, modes, resets, the port budgets and the constraints of Section 8.2.
+  The counts cross from ``clk`` to ``hclk`` under the existing bounded
+  crossing, so the constraints gain no exception.
+- The top's 20 scan chains keep their ports. The top's core-clock chains hold
+  up to 309 flops and chain 19 holds 126 (limit 320).
+
+The items below change.
+
+- The top's timing views, netlist, parasitics and GDS are new and must be
+  taken together from ``build/handoff_1.1``, whose manifest names release
+  1.1 and its commit. ``make eco-handoff`` builds that folder.
+- Software may read NONZERO and CYCLES after the poll of BUSY that ends a
+  layer. Offsets 0x018 and above still read 0.
+- The top's own placed cells rise by 644 (709 added, 65 removed), 144 of
+  them flops.
+
+Release 1.0 holds no spare cells, so it could not take a metal-only change;
+the 1.1 ECO placed new cells in free rows, taking out fill and decap there,
+and rerouted 957 nets. The chip-level timing run of Section 9 passes again on
+the 1.1 hand-off folder at SS and FF with no problem. The check of the views
+against the layout (Section 8.1) fails at the 1.1 top on the hold side of
+``ahb_hrdata``: the view's minimum clock-to-output arcs there lie up to
+20.9 ps below the netlist's, against a tolerance of 10 ps, which makes the
+view pessimistic for hold at ports with about 200 ps of hold slack. Timed
+without the early derate, the view reads 5.4 ps below the netlist there, so
+the view's minimum arcs come out as if derated once already and the
+constraints' early derate counts twice on the longer read path of 1.1. The
+item is open.
