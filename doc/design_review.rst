@@ -239,15 +239,15 @@ cover are listed below.
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
 | ID    | Failing case                         | Severity | Fix                              | Covered by                       |
 +=======+======================================+==========+==================================+==================================+
-| DR-24 | Layer 2 x 3 x 20 is reported, layer  | Low      | The Interface Specification,     | ``core_reset``: a layer with     |
-|       | 3 x 4 x 24 is started, and rst_n     |          | Section 8.3, and the reset table | rst_n falling in each clk cycle  |
-|       | falls for 8 cycles before the clk    |          | of the Specification, Section    | from 6 before to 14 after its    |
-|       | edge that takes its res_tlast beat.  |          | 9.5, give the outcome by         | res_tlast beat, with STATUS,     |
-|       | The beat is still taken at any of    |          | the edge that takes the          | NONZERO and CYCLES read in every |
-|       | the first five edges after the fall  |          | res_tlast beat, with edges       | hclk cycle and checked against   |
-|       | (Nihal-TCE Interface Specification,  |          | counted as in Section 8.1. The   | this rule and against the        |
-|       | Section 8.1), so every result beat   |          | beat can be taken up to the 5th  | testbench's own counts.          |
-|       | arrives, although its Section 8.3    |          | clk edge after rst_n falls.      |                                  |
+| DR-24 | Layer 2 x 3 x 20 is reported, layer  | Low      | The Interface Specification,     | Runs core_reset and handshake:   |
+|       | 3 x 4 x 24 is started, and rst_n     |          | Section 8.3, and the reset table | the rule of Section 6.1 of the   |
+|       | falls for 8 cycles before the clk    |          | of the Specification, Section    | test plan is applied at every    |
+|       | edge that takes its res_tlast beat.  |          | 9.5, give the outcome by         | core reset, whatever the edge of |
+|       | The beat is still taken at any of    |          | the edge that takes the          | the res_tlast beat. The sweep of |
+|       | the first five edges after the fall  |          | res_tlast beat, with edges       | rst_n over each clk cycle around |
+|       | (Nihal-TCE Interface Specification,  |          | counted as in Section 8.1. The   | the beat ran in the review's     |
+|       | Section 8.1), so every result beat   |          | beat can be taken up to the 5th  | directed simulations, not in the |
+|       | arrives, although its Section 8.3    |          | clk edge after rst_n falls.      | testbench.                       |
 |       | says that res_tlast never comes and  |          | Taken at the 2nd to 5th edge,    |                                  |
 |       | the reset table of Section 9.5 says  |          | the layer is not reported. Taken |                                  |
 |       | that a running layer is not          |          | at the 1st edge, or taken before |                                  |

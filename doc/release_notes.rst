@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. release_notes.rst : release 1.0 of the Nihal-TCE macro
+.. release_notes.rst : releases 1.0 and 1.1 of the Nihal-TCE macro
 .. ==========================================================================
 
-=============================
-Nihal-TCE Release Notes, 1.0
-=============================
+=======================
+Nihal-TCE Release Notes
+=======================
 
 Release 1.0 delivers the Nihal-TCE macro ``tce`` as one ASAP7 hard macro at
 1.0 GHz: 16 placements of the hardened tile ``tce_tile`` and the top with 20
@@ -96,3 +96,61 @@ are limits of what was checked, listed so that integration can weigh them.
   chip wires or on-chip variation of the chip's own.
 - The DRC deck of the sign-off command ran on 354 of the top's 1,770 windows
   and on 36 of the tile's 54, drawn by its seed.
+
+4. Release 1.1
+==============
+
+Release 1.1 adds two read-only registers, NONZERO (0x010) and CYCLES (0x014),
+with the nonzero activations and the core clock cycles of the last completed
+layer (Nihal-TCE Specification, Section 9.5). It was made as an ECO on the
+routed top of release 1.0: the tile, the ports, the pins, the outline and the
+clock tree's cells and places are those of 1.0, and the released files under
+``rtl/``, ``tb/``, ``constraints/`` and the released flows rebuild 1.0
+unchanged. The RTL and testbench changes are patches in ``eco/counters/``,
+and ``runs/tce_counters_eco.rst`` records the ECO with a before-and-after
+table. ``make eco-handoff`` writes ``build/handoff_1.1`` with the same files
+as the 1.0 folder, the top's built from the ECO's layout, and a manifest that
+names release 1.1.
+
+4.1 Figures
+-----------
+
+The table below gives the ECO's figures from its sign-off configuration
+(``signoff/tce_counters.toml``, the locked limits of ``tce`` with a frozen
+table and goals of its own) and from the own checks on the patched macro.
+
+==============================  ====================  =========================================
+Target                          Limit                 Measured
+==============================  ====================  =========================================
+Cells added                     <= 1,200 (twice 600)  709, with 65 dead cells removed (sign-off)
+Cells moved                     0 apart from fill     0 (sign-off)
+Nets rerouted                   <= 1,400              957 (sign-off)
+Frozen                          ports, pins, order,   held (sign-off)
+                                outline, placement,
+                                clock tree
+Core clock, SS, 5% OCV          slack >= 0            +36.1 ps (sign-off)
+Hold at FF                      slack >= 0            +4.8 ps (sign-off)
+Flat timing, func and shift     slack >= 0            setup +19.3 ps, hold +5.7 ps (own)
+Clock insertion, SS and FF      <= 595 ps             520.3 ps, 328.6 ps (own)
+Clock skew, SS and FF           <= 100 ps             96.9 ps, 68.8 ps (own)
+Idle and partial load power     <= 15%, <= 65%        9.9%, 59.8% of 94.0 mW at TT (own)
+SLVT share                      <= 32% of cells       17.1% of 269,653 cells, top 35.5% (own)
+Scan chains                     <= 320 flops          top 309 and 126; shift 0 mismatches
+Mutants                         85% all, 70% control  96.7%, 100% (the released survivor)
+Views against layout            10 ps, 2 ps           missed: ahb_hrdata hold up to -20.9 ps
+Chip-level timing               no problem            0 problems at SS and FF
+==============================  ====================  =========================================
+
+4.2 Open items
+--------------
+
+- The check of the views against the layout misses its tolerance on the hold
+  side of ``ahb_hrdata``, where the view is pessimistic by up to 20.9 ps at
+  ports with about 200 ps of hold slack (integration notes, Section 10). It
+  stands in ``signoff/pending``.
+- The clock skew at SS rose from 93.0 to 96.9 ps, 3.1 ps within the limit,
+  because the counters' flops on their two new leaf buffers are now the
+  earliest sinks.
+- Release 1.0 holds no spare cells, so it could not take a metal-only change.
+- CYCLES saturation at 2^32 - 1 cycles is not reached in simulation.
+- The open items of release 1.0 above stand for 1.1 as well.
