@@ -512,8 +512,6 @@ the 1.1 hand-off folder at SS and FF with no problem. The check of the views
 against the layout (Section 8.1) fails at the 1.1 top on the hold side of
 ``ahb_hrdata``: the view's minimum clock-to-output arcs there lie up to
 20.9 ps below the netlist's, against a tolerance of 10 ps, which makes the
-view pessimistic for hold at ports with about 200 ps of hold slack. Timed
-without the early derate, the view reads 5.4 ps below the netlist there, so
-the view's minimum arcs come out as if derated once already and the
-constraints' early derate counts twice on the longer read path of 1.1. The
-item is open.
+view pessimistic for hold at ports with about 200 ps of hold slack. The
+difference does not come from the derates: a view written from the
+constraints without them gives the same figures. The item is open.

@@ -123,11 +123,10 @@ within the limit of 100 ps with 3.1 ps to spare.
   10.6 ps (FF) below the netlist's, against a tolerance of 10 ps, so the view
   is pessimistic for hold on those ports, whose hold slack is about 200 ps.
   The netlist's minimum path to ``ahb_hrdata[11]`` now runs through the new
-  read multiplexer (314.7 ps). Timed without the SDC's early derate, the
-  view's hold slack there is 218.3 ps against the netlist's 223.6 ps, while
-  its setup then reads 36.8 ps optimistic: the view's minimum arcs behave as
-  if derated once already, and the check derates them again, which on this
-  longer path exceeds the tolerance. The item stands in ``signoff/pending``.
+  read multiplexer (314.7 ps). A view written from the constraints without
+  their derates gives the same hold figures (the difference stays at
+  20.9 ps), so the derates do not cause it; its cause in the view writer was
+  not found. The item stands in ``signoff/pending``.
 - Release 1.0 holds no spare cells, so it could not take a metal-only change;
   this ECO places new cells and reroutes.
 - CYCLES saturation (2^32 - 1 cycles) is not reached in simulation.
