@@ -115,7 +115,10 @@ names release 1.1.
 4.1 Figures
 -----------
 
-The table below gives the ECO's figures from its sign-off configuration
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 1b14567 (run 4, ``runs/signoff_4.rst``), which rebuilt
+release 1.0 with its recorded figures and then the ECO. The table below gives
+the ECO's figures from its sign-off configuration
 (``signoff/tce_counters.toml``, the locked limits of ``tce`` with a frozen
 table and goals of its own) and from the own checks on the patched macro.
 

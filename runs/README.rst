@@ -86,6 +86,8 @@ SRAMs in the spine     routed      0           0         3.0        0         0 
 clock balance stage    routed      0           0         3.1        0         0      108,393.2   tce_clock_balance
 release rebuild        routed      0           0         6.1        0         0      108,401.8   signoff_3
 release rebuild        sign-off    +36.1       0         +4.8                 0      108,401.8   signoff_3
+counters ECO, 1.1      routed      0           0         6.1        0         0      108,496.3   tce_counters_eco
+counters ECO, 1.1      sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_4
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
