@@ -144,6 +144,9 @@ Views against layout            10 ps, 2 ps           missed: ahb_hrdata hold up
 Chip-level timing               no problem            0 problems at SS and FF
 ==============================  ====================  =========================================
 
+``signoff run signoff/tce_counters.toml --release`` ends in SIGNOFF PASS
+with 32 checks, the record compared.
+
 4.2 Open items
 --------------
 

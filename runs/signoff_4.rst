@@ -121,3 +121,15 @@ on 22 hold items at SS and 2 at FF, all at ``ahb_hrdata`` but one at
 ``ahb_hwdata[16]`` (Section 4 of ``runs/tce_counters_eco.rst``). The 1.1
 manifest names the working tree as changed because the run had rewritten
 ``runs/signoff.csv`` by then; no other tracked file was changed.
+
+4. Release run
+==============
+
+``signoff run signoff/tce_counters.toml --release`` then ran on the ECO's
+layout of the same commit in the development build folder, whose record rows
+equal run 4's. It ended as below, with the record compared.
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS tce_counters: 32 passed; not applicable: antenna, rebuilt
