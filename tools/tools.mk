@@ -74,6 +74,10 @@ EQUIVALENCE_TEMPLATE := $(TOOLS_DIR)/eqcheck.job.in
 # $(call simulate,file list,top,seed,log)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log_tail,$(4))
 
+# $(call simulate_status,file list,top,seed,log); the simulator's exit status
+# is left to the caller, for runs that must fail
+simulate_status = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
 # $(call simulate_netlist,file list,top,seed,log); cell models run without
 # their specify blocks, so that every gate switches in zero time. Left to
 # itself the simulator takes every core of the machine.
