@@ -112,10 +112,12 @@ $(ECO)/views/tce.lef: $(ECO)/6_final.odb $(TCE_FLOW)/views.tcl
 	@echo "abstract of the patched $(TCE_TOP)"
 	@$(call eco_layout,$(TCE_FLOW)/views.tcl,$(ECO)/logs/views_lef.log,STAGE_IN=$(ECO)/6_final.odb VIEW=lef)
 
-$(ECO)/views/tce_%.lib $(ECO)/views/tce_%.spef: $(ECO)/6_final.odb $(TCE_FLOW)/views.tcl $(TCE_SDC)
+# The timing views take the hook eco/views before the release 1.0 script.
+$(ECO)/views/tce_%.lib $(ECO)/views/tce_%.spef: $(ECO)/6_final.odb $(ECO_FLOW)/views.tcl $(TCE_FLOW)/views.tcl \
+        $(HOOKS_DIR)/eco/views.tcl $(TCE_SDC)
 	@mkdir -p $(@D)
 	@echo "timing view of the patched $(TCE_TOP) at $*"
-	@$(call eco_layout,$(TCE_FLOW)/views.tcl,$(ECO)/logs/views_$*.log,STAGE_IN=$(ECO)/6_final.odb VIEW=$*)
+	@$(call eco_layout,$(ECO_FLOW)/views.tcl,$(ECO)/logs/views_$*.log,STAGE_IN=$(ECO)/6_final.odb VIEW=$*)
 	@$(call clean_log,$(ECO)/logs/views_$*.log,$(LAYOUT_LOG_FAILURES))
 
 $(ECO)/views/tce.v: $(ECO)/6_final.odb flow/lib/write_netlist.tcl
