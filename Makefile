@@ -23,7 +23,7 @@ help:
 	@echo "pictures: layout pictures of both levels from their GDS"
 	@echo "signoff: every level through sign-off and the own checks"
 	@echo "handoff: handoff handoff-check handoff-check-bad-view chip-timing chip-timing-bad handoff-clean"
-	@echo "eco:  eco-src eco-synth eco-layout eco-views eco-signoff eco-scan-sim eco-checks"
+	@echo "eco:  eco-src eco-synth eco-layout eco-views eco-signoff eco-scan-sim eco-counter-sim eco-checks"
 	@echo "      eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco (release 1.1)"
 
 include tools/tools.mk
@@ -150,7 +150,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
-	    pictures eco-signoff eco-scan-sim eco-checks eco-handoff eco-handoff-check eco-chip-timing eco-pictures; do \
+	    pictures eco-signoff eco-scan-sim eco-counter-sim eco-checks eco-handoff eco-handoff-check eco-chip-timing eco-pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -8,7 +8,7 @@ ECO_BENCH        := $(ECO_SRC)/tb/tce_tb.sv
 ECO_HANDOFF      := $(BUILD)/handoff_$(ECO_RELEASE)
 ECO_HANDOFF_WORK := $(BUILD)/handoff_$(ECO_RELEASE)_work
 
-.PHONY: eco-checks eco-scan-sim eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco
+.PHONY: eco-checks eco-scan-sim eco-counter-sim eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -27,6 +27,41 @@ eco-checks: $(ECO_VIEWS) $(ECO)/1_synth.v
 eco-scan-sim: $(ECO)/views/tce.v $(ECO)/6_final.odb
 	$(MAKE) --no-print-directory top-scan-sim TCE_SCAN_NETLIST=$(ECO)/views/tce.v \
 	    TCE_CHAINS=$(ECO)/6_final.chains TCE_SCAN_SIM=$(ECO)/scan_sim
+
+# ----------------------------------------------------------------------------
+# Cycle counter to saturation
+# ----------------------------------------------------------------------------
+# CYCLES holds all ones after 2^32 - 1 counted cycles, which the engine's
+# testbench cannot reach. The counter alone is run past that point, and again
+# with each fault of eco/counters/counter_faults, which must be reported as
+# a failure by the testbench itself. The runs go side by side.
+ECO_COUNTER_BENCH  := eco/counters/tce_layer_counters_tb.sv
+ECO_COUNTER_FAULTS := $(sort $(wildcard eco/counters/counter_faults/*.patch))
+ECO_COUNTER_SIM    := $(ECO)/counter_sim
+
+eco-counter-sim: $(ECO_SRC)/patched
+	rm -rf $(ECO_COUNTER_SIM) && mkdir -p $(ECO_COUNTER_SIM)/good
+	cp $(ECO_SRC)/rtl/tce_layer_counters.sv $(ECO_COUNTER_SIM)/good/
+	for fault in $(ECO_COUNTER_FAULTS); do \
+	  run=$(ECO_COUNTER_SIM)/$$(basename $$fault .patch); mkdir -p $$run; \
+	  patch -s -o - $(ECO_SRC)/rtl/tce_layer_counters.sv < $$fault > $$run/tce_layer_counters.sv || exit 1; \
+	done
+	@echo "cycle counter to saturation, logs under $(ECO_COUNTER_SIM)"
+	@for run in $(ECO_COUNTER_SIM)/*; do \
+	  printf '%s\n' $(ECO_SRC)/rtl/tce_pkg.sv $$run/tce_layer_counters.sv $(ECO_COUNTER_BENCH) > $$run/files.f; \
+	  ( $(call simulate_status,$$run/files.f,tce_layer_counters_tb,1,$$run/sim.log); echo $$? > $$run/status ) & \
+	done; wait
+	@failed=0; \
+	for run in $(ECO_COUNTER_SIM)/*; do \
+	  name=$$(basename $$run); status=$$(cat $$run/status); \
+	  if [ $$name = good ]; then \
+	    if [ "$$status" = 0 ] && [ "$$(tail -n 1 $$run/sim.log)" = "COUNTER PASS" ]; then \
+	      echo "$$name: $$(grep '^cycle counter:' $$run/sim.log)"; \
+	    else echo "$$name: failed (exit $$status), see $$run/sim.log"; failed=1; fi; \
+	  elif [ "$$status" != 0 ] && grep -qx 'COUNTER FAIL' $$run/sim.log; then \
+	    echo "$$name: caught, $$(grep '^cycle counter:' $$run/sim.log)"; \
+	  else echo "$$name: not caught (exit $$status), see $$run/sim.log"; failed=1; fi; \
+	done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -65,10 +100,11 @@ eco-pictures: $(ECO)/6_final.gds
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Lock, design and testbench on the patched sources. The mutants run in
-# eco-signoff, outside CI.
+# Lock, design and testbench on the patched sources, and the cycle counter
+# to saturation. The mutants run in eco-signoff, outside CI.
 CI_TARGETS += ci-eco
 
 ci-eco:
 	$(MAKE) --no-print-directory eco-src
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_$(ECO_NAME)
+	$(MAKE) --no-print-directory eco-counter-sim
