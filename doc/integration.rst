@@ -499,7 +499,11 @@ The items below change.
 
 - The top's timing views, netlist, parasitics and GDS are new and must be
   taken together from ``build/handoff_1.1``, whose manifest names release
-  1.1 and its commit. ``make eco-handoff`` builds that folder.
+  1.1 and its commit. ``make eco-handoff`` builds that folder. The 1.1 views
+  time the inputs of a gate that carry one net one by one, as a
+  Liberty-based timer times the netlist (Nihal-TCE Specification, Section
+  17). Their earliest arcs at ``ahb_hrdata`` are therefore up to 22 ps later
+  than in a view written with the layout tool's default.
 - Software may read NONZERO and CYCLES after the poll of BUSY that ends a
   layer. Offsets 0x018 and above still read 0.
 - The top's own placed cells rise by 644 (709 added, 65 removed), 144 of
@@ -509,9 +513,20 @@ Release 1.0 holds no spare cells, so it could not take a metal-only change;
 the 1.1 ECO placed new cells in free rows, taking out fill and decap there,
 and rerouted 957 nets. The chip-level timing run of Section 9 passes again on
 the 1.1 hand-off folder at SS and FF with no problem. The check of the views
-against the layout (Section 8.1) fails at the 1.1 top on the hold side of
-``ahb_hrdata``: the view's minimum clock-to-output arcs there lie up to
-20.9 ps below the netlist's, against a tolerance of 10 ps, which makes the
-view pessimistic for hold at ports with about 200 ps of hold slack. The
-difference does not come from the derates: a view written from the
-constraints without them gives the same figures. The item is open.
+against the layout (Section 8.1) passes on the 1.1 folder. Its judged port
+differences lie within the ranges below (run 5).
+
++---------------+-------+--------+-------------------+-----------+
+| Level         | Mode  | Corner | Ports (ps)        | Insertion |
++===============+=======+========+===================+===========+
+| ``tce``       | func  | SS     | -5.89 to +5.30    | 0.22 ps   |
++---------------+-------+--------+-------------------+-----------+
+| ``tce``       | func  | FF     | -6.05 to +5.36    | 0.20 ps   |
++---------------+-------+--------+-------------------+-----------+
+| ``tce``       | shift | SS, FF | -6.05 to +5.36    | not judged|
++---------------+-------+--------+-------------------+-----------+
+
+A first 1.1 view, written with the layout tool's default, lay up to 20.9 ps
+(SS) and 10.5 ps (FF) below the netlist on the hold side of ``ahb_hrdata``,
+because the minimum path to those ports runs through a gate with one net on
+two inputs.

@@ -116,7 +116,7 @@ names release 1.1.
 -----------
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 1b14567 (run 4, ``runs/signoff_4.rst``), which rebuilt
+checkout of commit f76774d (run 5, ``runs/signoff_5.rst``), which rebuilt
 release 1.0 with its recorded figures and then the ECO. The table below gives
 the ECO's figures from its sign-off configuration
 (``signoff/tce_counters.toml``, the locked limits of ``tce`` with a frozen
@@ -140,23 +140,26 @@ Idle and partial load power     <= 15%, <= 65%        9.9%, 59.8% of 94.0 mW at 
 SLVT share                      <= 32% of cells       17.1% of 269,653 cells, top 35.5% (own)
 Scan chains                     <= 320 flops          top 309 and 126; shift 0 mismatches
 Mutants                         85% all, 70% control  96.7%, 100% (the released survivor)
-Views against layout            10 ps, 2 ps           missed: ahb_hrdata hold up to -20.9 ps
+Views against layout            10 ps, 2 ps           ports -9.98 to +5.36 ps, insertion 0.22 ps
+Cycle counter to saturation     no error, faults      23 checks, 0 errors; 2 of 2 faults caught
+                                caught
 Chip-level timing               no problem            0 problems at SS and FF
 ==============================  ====================  =========================================
 
 ``signoff run signoff/tce_counters.toml --release`` ends in SIGNOFF PASS
 with 32 checks, the record compared.
 
-4.2 Open items
---------------
+4.2 Open items and limits
+-------------------------
 
-- The check of the views against the layout misses its tolerance on the hold
-  side of ``ahb_hrdata``, where the view is pessimistic by up to 20.9 ps at
-  ports with about 200 ps of hold slack (integration notes, Section 10). It
-  stands in ``signoff/pending``.
+- The 1.1 views time the inputs of a gate that carry one net one by one, as
+  the netlist is timed from the cells' tables. 1.0's were written with the
+  layout tool's default, which times them as switching together (integration
+  notes, Section 10).
 - The clock skew at SS rose from 93.0 to 96.9 ps, 3.1 ps within the limit,
   because the counters' flops on their two new leaf buffers are now the
   earliest sinks.
 - Release 1.0 holds no spare cells, so it could not take a metal-only change.
-- CYCLES saturation at 2^32 - 1 cycles is not reached in simulation.
+- CYCLES saturation at 2^32 - 1 cycles is checked on the counter alone
+  (``make eco-counter-sim``), not through the engine's ports.
 - The open items of release 1.0 above stand for 1.1 as well.

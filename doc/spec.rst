@@ -1641,6 +1641,16 @@ view cannot hold.
   as the hand-off SDC does, and the checks are left as written. Derated, the
   netlist's clock insertion at SS spans about 60 ps more than nominal, which
   is why the insertion is compared nominal.
+- Inputs that carry one net. Synthesis ties one net to two inputs of some
+  gates (``A2`` and ``A3`` of an ``AO332x1``, for example). The layout tool
+  can time such inputs as switching together, which shortens the gate's
+  earliest arc by up to 20 ps, but a Liberty-based timer takes the cell's
+  tables one input at a time, on the view and on the routed netlist alike.
+  The views are therefore written with the inputs timed one by one. Release
+  1.0's views were written with the layout tool's default and still agreed
+  with the netlist within the limit. In release 1.1 the minimum path to
+  ``ahb_hrdata[11]`` runs through such a gate, and a view written with that
+  default lay 20.9 ps below the netlist at SS.
 - Bounds without clock latency. ``rst_n`` is bounded by ``set_max_delay
   -ignore_clock_latency``. A setup arc holds the clock's path inside the
   macro and cannot express such a bound, so the view gives ``rst_n`` 427.85
@@ -1669,5 +1679,6 @@ The differences measured on the signed-off layout are given in the runs'
 records and in the integration notes.
 
 From release 1.1 the views are written from the layout of the layer counters
-ECO. The ports are those of release 1.0, but every bit of ``ahb_hrdata`` now
-has an arc from ``hclk``, where release 1.0 tied 17 of them to 0.
+ECO, with the inputs of each gate timed one by one. The ports are those of
+release 1.0, but every bit of ``ahb_hrdata`` now has an arc from ``hclk``,
+where release 1.0 tied 17 of them to 0.

@@ -718,16 +718,45 @@ request discarded after ``rst_n`` while the core still holds the counts of a
 completed layer and the registers have been cleared by ``hresetn``, which only
 the discarded STARTs of ``handshake`` produce.
 
-6.5 Not covered
+6.5 Cycle counter to saturation
+-------------------------------
+
+CYCLES reaches 0xFFFFFFFF after about 4.3 s of ``clk``, while the longest run
+of the testbench simulates 38 us, and the longest layer, the held one of
+``pressure``, takes 20,132 cycles. The twelve runs therefore never read bits
+15 to 31 of CYCLES as 1, and a copy in which the counter wraps instead of
+stopping passed all of them. ``make eco-counter-sim`` closes that gap with a
+testbench of its own for ``tce_layer_counters``
+(``eco/counters/tce_layer_counters_tb.sv``), which drives the counter's
+ports alone. It starts a layer, keeps ``act_tready`` and ``layer_running``
+high for 2^32 + 1,000 cycles, and compares the count with its own tally on
+both sides of each byte's carry, at bit 31, at the last step to all ones and
+1,000 cycles beyond it. The count must then hold through ``layer_done`` and
+between layers, and restart from 0 at the next ``layer_start``. The run takes
+about 70 s in the simulator.
+
+The same testbench runs on two faulty copies of the counter in
+``eco/counters/counter_faults`` and must report a failure on each. The target
+fails if the good copy fails or if a faulty copy passes.
+
++----------------------------+-----------------------------------------+-----------------------+
+| Fault                      | Change                                  | Result                |
++============================+=========================================+=======================+
+| ``cycles_wrap``            | Count wraps to 0 after all ones         | 4 of 23 checks failed |
++----------------------------+-----------------------------------------+-----------------------+
+| ``cycles_stop_at_24_bits`` | Count stops at 0x00FFFFFF               | 11 of 23 checks       |
+|                            |                                         | failed                |
++----------------------------+-----------------------------------------+-----------------------+
+
+The counter is driven at its own ports here, not through the engine's, so
+this run does not show that the engine holds ``layer_running`` for that
+long. The twelve runs cover the counted window at the engine's ports.
+
+6.6 Not covered
 ---------------
 
 The items below are not checked.
 
-- CYCLES never reaches 0xFFFFFFFF, which takes about 4.3 s of ``clk``, while
-  the longest run simulates 38 us. A copy in which the counter wraps instead
-  of stopping passed all twelve runs. Bits 15 to 31 of CYCLES are never read
-  as 1, because the longest layer, the held one of ``pressure``, takes 20,132
-  cycles, so a fault confined to them passes as well.
 - Where Section 6.1 allows either pair after a core reset, the testbench
   cannot tell which one the design must give, because the capture is not seen
   at the ports. In ``handshake`` 30 such layers were reported and 3 were not,
@@ -738,7 +767,7 @@ The items below are not checked.
   Elsewhere the reads in the cycle before BUSY falls and in the cycle of the
   fall accept either pair.
 
-6.6 Runs made
+6.7 Runs made
 -------------
 
 The results below were taken on the patched copy of the sources with this
@@ -757,6 +786,9 @@ testbench.
 +--------------------------------------------------+------------------------------------------------------+
 | Twelve runs with the cycle counter wrapping      | All pass (Section 6.5)                               |
 | instead of stopping                              |                                                      |
++--------------------------------------------------+------------------------------------------------------+
+| Cycle counter to saturation                      | 23 checks, 0 errors. Both faults of Section 6.5      |
+| (``make eco-counter-sim``)                       | caught.                                              |
 +--------------------------------------------------+------------------------------------------------------+
 | Sign-off check faults                            | All 19 caught, the sixteen of Section 6.4 and the    |
 |                                                  | three of the plan's first draft, each by its named   |

@@ -81,7 +81,8 @@ Each attempt below ran the ECO and the sign-off checks that it touched.
 ===================
 
 The table compares the release 1.0 rebuild (run 3, commit 103c115) with the
-ECO on the same routed database (commit 1b14567, 4 threads). Sign-off figures
+ECO on the same routed database (commit 1b14567, 4 threads; run 5 at commit
+f76774d gave the same figures, ``runs/signoff_5.rst``). Sign-off figures
 are the sign-off command's, own figures those of ``scripts/checks.mk`` on the
 flat macro.
 
@@ -118,15 +119,50 @@ within the limit of 100 ps with 3.1 ps to spare.
 4. Not met or not run
 =====================
 
-- The hand-off view check fails at the patched top: the Liberty view's
-  minimum clock-to-output arcs at ``ahb_hrdata`` lie up to 20.9 ps (SS) and
-  10.6 ps (FF) below the netlist's, against a tolerance of 10 ps, so the view
-  is pessimistic for hold on those ports, whose hold slack is about 200 ps.
-  The netlist's minimum path to ``ahb_hrdata[11]`` now runs through the new
-  read multiplexer (314.7 ps). A view written from the constraints without
-  their derates gives the same hold figures (the difference stays at
-  20.9 ps), so the derates do not cause it; its cause in the view writer was
-  not found. The item stands in ``signoff/pending``.
+- Release 1.1's views are written with the inputs of each gate timed one by
+  one (Section 5). Release 1.0's were written with the layout tool's
+  default, so the two releases' views differ in that respect.
 - Release 1.0 holds no spare cells, so it could not take a metal-only change;
   this ECO places new cells and reroutes.
-- CYCLES saturation (2^32 - 1 cycles) is not reached in simulation.
+- CYCLES saturation (2^32 - 1 cycles) is not reached by the engine's
+  testbench. ``make eco-counter-sim`` runs the counter alone past it and
+  catches a wrapping and a 24-bit copy (test plan, Section 6.5), but does not
+  drive the engine for that long.
+
+5. Views against the layout
+===========================
+
+The first hand-off of the patched top failed the check of its Liberty views
+against the routed netlist on the hold side of ``ahb_hrdata``. The view's
+earliest arc to ``ahb_hrdata[11]`` at SS was 287.9 ps (at the port's load and
+the clock pin's transition), where the netlist's earliest path, timed with
+the hand-off SDC, arrives 20.9 ps later. The difference did not change with
+the derates taken out.
+
+Both paths run from ``u_regfile.shape_columns[3]`` through an inverter, the
+new read multiplexer's ``AO332x1`` (``eco_27535``) and the port buffer. The
+two timers differ at the ``AO332x1`` alone.
+
+==========================  ==================  ==================
+Arc ``A2`` fall to ``Y``     View writer (ps)    Netlist timer (ps)
+==========================  ==================  ==================
+``eco_27535``, min           39.81               60.17
+``output20236`` (buffer)     49.81               50.42
+==========================  ==================  ==================
+
+Synthesis tied one net to ``A2`` and ``A3`` and another to ``B2`` and
+``B3`` of that gate. The layout tool, which writes the views, times inputs
+that carry one net as switching together by default, and gives the gate an
+earliest arc about 20 ps shorter than any single-input arc of its table. The
+netlist's timer, like any Liberty-based timer, takes the tables one input at
+a time. Such gates are common in both releases (2,184 in the 1.0 top's
+netlist, 2,327 in 1.1's, 159 of them new), but only in 1.1 does one lie on the
+earliest path to a port.
+
+The 1.1 views are now written after a hook that times these inputs one by one
+(``flow/tce_counters/views.tcl``), so that the view is timed as the netlist
+is. The view's earliest fall arc at ``ahb_hrdata[11]`` rose by 22.1 ps, and
+the check passed with judged port differences of -5.89 to +5.30 ps at SS and
+-6.05 to +5.36 ps at FF (run 5; ``ahb_hrdata[11]`` hold 224.00 ps in the
+view against 223.91 ps in the netlist), and the chip-level timing run gave no
+problem. The views of release 1.0 stay as released.
