@@ -88,6 +88,7 @@ release rebuild        routed      0           0         6.1        0         0 
 release rebuild        sign-off    +36.1       0         +4.8                 0      108,401.8   signoff_3
 counters ECO, 1.1      routed      0           0         6.1        0         0      108,496.3   tce_counters_eco
 counters ECO, 1.1      sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_4
+views input by input   sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_5
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -107,5 +108,9 @@ ECO stages, and its fill places 129,950 decap cells and 23,760 fillers.
 
 ``views_against_layout.rpt`` is the whole table of the hand-off view check of
 the release rebuild (record signoff_3), as ``scripts/handoff/compare_timing.py``
-wrote it, and ``signoff.csv`` holds that rebuild's recorded sign-off figures.
-``layout_tile.png`` is drawn by ``make pictures`` from the same run's GDS.
+wrote it; run 5 wrote it again unchanged. ``views_against_layout_1.1.rpt`` is
+the same table for the 1.1 hand-off folder, written by the same script in run
+5 (record signoff_5). ``signoff.csv`` holds the recorded sign-off figures of
+the release rebuild and of the ECO, which run 5 wrote again unchanged.
+``layout_tile.png`` is drawn by ``make pictures`` from the release rebuild's
+GDS.
