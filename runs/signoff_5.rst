@@ -106,3 +106,19 @@ record compared.
    PASS  faults       19 of 19 items passed, 299 s
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS tce_counters: 32 passed; not applicable: antenna, rebuilt
+
+5. Release runs of release 1.0
+==============================
+
+``signoff run signoff/tce_tile.toml --release`` and ``signoff run
+signoff/tce.toml --release`` then ran on run 5's layouts of the two released
+levels, in its build folder at commit 198e847, whose files differ from
+f76774d only in records and documents. Both compared release 1.0's record and
+ended as below.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS tce: 31 passed; not applicable: frozen, antenna, rebuilt
