@@ -97,6 +97,7 @@ include flow/handoff.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include scripts/leakage.mk
 
 # ============================================================================
 # Layout pictures
