@@ -25,6 +25,9 @@ help:
 	@echo "handoff: handoff handoff-check handoff-check-bad-view chip-timing chip-timing-bad handoff-clean"
 	@echo "eco:  eco-src eco-synth eco-layout eco-views eco-signoff eco-scan-sim eco-counter-sim eco-checks"
 	@echo "      eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco (release 1.1)"
+	@echo "vt:   vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views vt-top-signoff vt-scan-sim"
+	@echo "      vt-checks vt-leakage leakage-1.1 vt-handoff vt-handoff-check vt-chip-timing vt-pictures"
+	@echo "      ci-vt (release 1.2)"
 
 include tools/tools.mk
 
@@ -151,7 +154,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
-	    pictures eco-signoff eco-scan-sim eco-counter-sim eco-checks eco-handoff eco-handoff-check eco-chip-timing eco-pictures; do \
+	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
+	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-top-signoff vt-scan-sim vt-checks vt-leakage \
+	    vt-handoff vt-handoff-check vt-chip-timing vt-pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", default=os.environ.get("HANDOFF_RELEASE"),
                         help="release that the folder carries (default: $HANDOFF_RELEASE, else none)")
+    parser.add_argument("--note", default=os.environ.get("HANDOFF_NOTE"),
+                        help="one line on how the views were written (default: $HANDOFF_NOTE, else none)")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
@@ -81,7 +83,10 @@ def main():
         out.write(f"commit   {commit} ({state})\n")
         out.write(f"written  {written}\n")
         out.write("timing   Liberty views are written from the func constraints; the SDC\n")
-        out.write("         files carry both modes, with port budgets as numbers per corner\n\n")
+        out.write("         files carry both modes, with port budgets as numbers per corner\n")
+        if options.note:
+            out.write(f"note     {options.note}\n")
+        out.write("\n")
         for row in [header] + rows:
             out.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
     release = f"release {options.release}, " if options.release else ""
