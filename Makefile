@@ -25,7 +25,8 @@ help:
 	@echo "handoff: handoff handoff-check handoff-check-bad-view chip-timing chip-timing-bad handoff-clean"
 	@echo "eco:  eco-src eco-synth eco-layout eco-views eco-signoff eco-scan-sim eco-counter-sim eco-checks"
 	@echo "      eco-handoff eco-handoff-check eco-chip-timing eco-pictures ci-eco (release 1.1)"
-	@echo "vt:   vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views vt-top-signoff vt-scan-sim"
+	@echo "vt:   vt-measure vt-guard vt-tile-swap vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views"
+	@echo "      vt-top-signoff vt-scan-sim"
 	@echo "      vt-checks vt-leakage leakage-1.1 vt-handoff vt-handoff-check vt-chip-timing vt-pictures"
 	@echo "      ci-vt (release 1.2)"
 
@@ -155,7 +156,7 @@ signoff:
 	@failed=0; \
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
 	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
-	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-top-signoff vt-scan-sim vt-checks vt-leakage \
+	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-top-signoff vt-scan-sim vt-checks vt-leakage \
 	    vt-handoff vt-handoff-check vt-chip-timing vt-pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \

@@ -16,7 +16,7 @@ VT_SCRIPTS      := $(VT_FLOW)/vt_swap.tcl flow/lib/common.tcl
 # Section 18)
 VT_GUARD := 12
 
-.PHONY: vt-measure vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views vt-top-signoff vt-scan-sim vt-checks \
+.PHONY: vt-measure vt-guard vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views vt-top-signoff vt-scan-sim vt-checks \
         vt-leakage vt-handoff vt-handoff-check vt-chip-timing vt-pictures ci-vt
 
 # ============================================================================
@@ -238,15 +238,25 @@ vt-measure: $(TILE)/6_final.odb $(ECO)/6_final.odb $(TCE_MACRO_LIBS_SS)
 	$(PYTHON) $(VT_FLOW)/slack_histogram.py --level tce_tile $(VT_MEASURE)/tile/reports/vt.cells.tsv
 	$(PYTHON) $(VT_FLOW)/slack_histogram.py --level tce $(VT_MEASURE)/top/reports/vt.cells.tsv
 
+# Stage timing against sign-off's on the layouts of releases 1.0 and 1.1,
+# from which the guard band is derived
+vt-guard: vt-measure
+	$(PYTHON) $(VT_FLOW)/compare_slack.py --level tce_tile --stage $(VT_MEASURE)/tile/reports/vt.endpoints_before.tsv \
+	    --signoff $(TILE)/signoff_full/timing/func/SS/sta.tsv
+	$(PYTHON) $(VT_FLOW)/compare_slack.py --level tce --stage $(VT_MEASURE)/top/reports/vt.endpoints_before.tsv \
+	    --signoff $(ECO)/signoff_full/timing/func/SS/sta.tsv
+
 # ============================================================================
 # Beside release 1.1
 # ============================================================================
 # The tile's swap needs only release 1.0, so it runs beside the 1.1 ECO of
 # the top, and its sign-off beside the ECO's.
-.PHONY: eco-views-beside-vt eco-signoff-beside-vt
+.PHONY: vt-tile-swap eco-views-beside-vt eco-signoff-beside-vt
+
+vt-tile-swap: $(VT_TILE_SWAP)/views/tce_tile_ss.lib $(VT_TILE_SWAP)/tce_tile.v
 
 eco-views-beside-vt:
-	$(MAKE) --no-print-directory -j 2 eco-views vt-tile-views
+	$(MAKE) --no-print-directory -j 2 eco-views vt-tile-swap
 
 eco-signoff-beside-vt:
 	$(MAKE) --no-print-directory -j 2 eco-signoff vt-tile-signoff
