@@ -156,8 +156,8 @@ signoff:
 	@failed=0; \
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
 	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
-	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-top-signoff vt-scan-sim vt-checks vt-leakage \
-	    vt-handoff vt-handoff-check vt-chip-timing vt-pictures; do \
+	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-handoff vt-handoff-check vt-chip-timing \
+	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -67,3 +67,19 @@ tce_tile,setup_slack_ns,0.014616
 tce_tile,synth_cells,12194
 tce_tile,timed_endpoints,18132
 tce_tile,wire_length_um,90573.8
+tce_tile_recovery,bench_cycles,14612
+tce_tile_recovery,bench_macs_per_cycle,252.286
+tce_tile_recovery,bench_workload_end_ns,15682.7
+tce_tile_recovery,bench_workload_start_ns,1071.7
+tce_tile_recovery,cell_area_um2,2755.45
+tce_tile_recovery,core_area_um2,4365.25
+tce_tile_recovery,die_area_um2,4661.28
+tce_tile_recovery,excepted_endpoints,0
+tce_tile_recovery,exceptions,2
+tce_tile_recovery,hold_slack_ns,0.005192
+tce_tile_recovery,period_ns,1
+tce_tile_recovery,power_mw,4.87069
+tce_tile_recovery,setup_slack_ns,0.014621
+tce_tile_recovery,synth_cells,12194
+tce_tile_recovery,timed_endpoints,18132
+tce_tile_recovery,wire_length_um,90573.8
