@@ -75,7 +75,7 @@ start = "build/tce_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# Goals of the swap (specification, Section 18)
+# Goals of the swap (Nihal-TCE Specification, Section 18.4)
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -12,8 +12,8 @@ VT_TILE_SIGNOFF ?= signoff/tce_tile_recovery.toml
 VT_TOP_SIGNOFF  ?= signoff/tce_recovery.toml
 VT_SCRIPTS      := $(VT_FLOW)/vt_swap.tcl flow/lib/common.tcl
 
-# Setup guard band at SS, on the swap stage's own timing (specification,
-# Section 18)
+# Setup guard band at SS, on the swap stage's own timing (Nihal-TCE
+# Specification, Section 18.3)
 VT_GUARD := 12
 
 .PHONY: vt-measure vt-guard vt-tile vt-tile-views vt-tile-signoff vt-top vt-top-views vt-top-signoff vt-scan-sim vt-checks \

@@ -8,7 +8,6 @@ set task       [setting TASK swap]
 set registers  [setting SWAP_REGISTERS 0]
 set thresholds {400 200 120 80 50 30 20 12 6 0}
 set epsilon    0.05
-set flavors    {SL L R}
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -238,8 +237,8 @@ proc path_cells {path} {
     return $cells
 }
 
-# Cells among the names that an earlier round swapped
-proc earlier_swaps {names} {
+# Cells among the names that are not in their first class
+proc swapped_among {names} {
     global originals
     set found {}
     foreach inst $names {
@@ -273,7 +272,7 @@ proc run_pass {target from_flavors} {
 
         # Mend the paths that the round broke
         set reverted 0
-        set earlier_back 0
+        set others_back 0
         set full 0
         for {set step 1} {1} {incr step} {
             set paths [violations]
@@ -304,17 +303,17 @@ proc run_pass {target from_flavors} {
                 if {![llength $costs]} {
                     foreach inst $loads { dict set back $inst 1 }
                 }
-                # Failing that, cells of earlier rounds on the path, then in
-                # the endpoint's fan-in, go back to their first class
+                # Failing that, swapped cells on the path, then in the
+                # endpoint's fan-in, go back to their first class
                 if {![llength $costs] && ![llength $loads]} {
-                    set earlier [earlier_swaps [dict keys [path_cells $path]]]
-                    if {![llength $earlier]} {
+                    set swapped [swapped_among [dict keys [path_cells $path]]]
+                    if {![llength $swapped]} {
                         set cone [lmap cell [get_fanin -to [get_property $path endpoint] -flat -only_cells] {
                             get_full_name $cell
                         }]
-                        set earlier [earlier_swaps $cone]
+                        set swapped [swapped_among $cone]
                     }
-                    foreach inst $earlier { lappend late_back $inst }
+                    foreach inst $swapped { lappend late_back $inst }
                 }
             }
             foreach inst [limit_drivers $limits $saving] { dict set back $inst 1 }
@@ -328,7 +327,7 @@ proc run_pass {target from_flavors} {
                 dict set tried $inst,R 1
                 dict set tried $inst,L 1
                 incr undone
-                incr earlier_back
+                incr others_back
             }
             dict for {inst flag} $back {
                 lassign [dict get $saving $inst] db_inst master before
@@ -353,8 +352,8 @@ proc run_pass {target from_flavors} {
             }
         }
         set kept [expr {[llength $batch] - $reverted}]
-        puts [format "pass %s margin %3d ps: %5d tried, %5d kept, %d of earlier rounds back, worst setup %.2f ps" \
-            $target $margin [llength $batch] $kept $earlier_back [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        puts [format "pass %s margin %3d ps: %5d tried, %5d kept, %d others back to their first class, worst setup %.2f ps" \
+            $target $margin [llength $batch] $kept $others_back [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     }
 }
 
