@@ -170,12 +170,15 @@ $(VT_TOP)/6_final.odb: $(VT_TOP)/6_swap.odb $(VT_MEND)/top_back.tsv $(VT_FLOW)/v
 	  cat $(VT_TOP)/reports/6_final_$$corner.summary.rpt; \
 	done
 
-$(VT_TOP)/6_final.gds: $(VT_TOP)/6_final.odb $(VT_TILE)/views/tce_tile.gds flow/lib/merge_gds.py
+# A macro missing from the LEFs would be drawn as an empty cell at the wrong
+# origin, with only a warning, so the log is searched for it.
+$(VT_TOP)/6_final.gds: $(VT_TOP)/6_final.odb $(VT_TILE)/views/tce_tile.gds $(VT_TOP_MACRO_LEFS) flow/lib/merge_gds.py
 	@echo "GDS of the swapped $(TCE_TOP), log $(VT_TOP)/logs/6_gds.log"
 	@$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(VT_TOP)/6_final.def \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(VT_TOP_MACRO_LEFS) --gds $(KIT_GDS) --blocks $(VT_TILE)/views/tce_tile.gds \
 	    --black-boxes fakeram_256x128 --lyt $(KIT_LYT) --top $(TCE_TOP) --out $@ > $(VT_TOP)/logs/6_gds.log 2>&1 \
 	    || { cat $(VT_TOP)/logs/6_gds.log; rm -f $@; exit 1; }
+	@! grep 'Macro not found' $(VT_TOP)/logs/6_gds.log || { rm -f $@; exit 1; }
 
 vt-top: $(VT_TOP)/6_final.gds
 
