@@ -267,3 +267,31 @@ cover are listed below.
 |       | CYCLES from the ports has no rule    |          |                                  |                                  |
 |       | for these layers.                    |          |                                  |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+4. Release 1.1 review
+=====================
+
+The 1.1 ECO record, its frozen table and goals, the count of its changes,
+row DR-24 and the counter testbench were read, with the 1.1 README and
+release notes, before release 1.2 was planned. No flow was run in that
+review. Its findings and their cover are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Finding                              | Severity | Fix or reason                    | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-25 | The 1.1 views time a gate's inputs   | Low      | Measured before release 1.2:     | ``make leakage-1.1``, Section 3  |
+|       | that carry one net one by one, the   |          | 2,327 such gates in the top and  | of its report                    |
+|       | 1.0 views jointly. Synthesis tied    |          | 1,551 in each tile, 2.6% of the  |                                  |
+|       | two inputs of 2,327 gates of the     |          | leakage. A threshold swap cannot |                                  |
+|       | top to one net, at a cost not yet    |          | mend them; a later base from a   |                                  |
+|       | measured.                            |          | new synthesis could.             |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-26 | The skew at SS has 3.1 ps left, so   | Medium   | Release 1.2 keeps every clock    | Own clock tree check on the 1.2  |
+|       | any later change to the clock tree   |          | tree cell and every register,    | layout: 520.3 / 96.9 ps SS and   |
+|       | or its loads can break it.           |          | and no swapped cell loads a      | 328.6 / 68.8 ps FF, as in 1.1    |
+|       |                                      |          | clock net.                       |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-27 | Release 1.0 held no spare cells and  | Low      | Stated again in the 1.2          | Integration notes, Section 11    |
+|       | 1.1 added none, so no later change   |          | integration notes; 1.2 adds none |                                  |
+|       | can be metal-only.                   |          | either.                          |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

@@ -530,3 +530,61 @@ A first 1.1 view, written with the layout tool's default, lay up to 20.9 ps
 (SS) and 10.5 ps (FF) below the netlist on the hold side of ``ahb_hrdata``,
 because the minimum path to those ports runs through a gate with one net on
 two inputs.
+
+11. Release 1.2
+===============
+
+Release 1.2 lowers the macro's leakage by changing the threshold class of
+data-path cells in the routed tile and top (Nihal-TCE Specification,
+Section 18). A cell's SLVT, LVT and RVT versions share footprint and pins,
+so the items below are unchanged from release 1.1.
+
+- Ports, pin shapes, pin order, outline, layers and supply pins. The LEF of
+  both levels is that of release 1.1.
+- Placement, routing, the clock tree's cells and the registers. The clock
+  insertion and skew are those of 1.1 to 0.1 ps (520.3 and 96.9 ps at SS,
+  328.6 and 68.8 ps at FF).
+- Function, modes, clocks, resets, scan chains and the constraints of
+  Section 8.2.
+- Release 1.0 held no spare cells and 1.1 added none, and 1.2 adds none.
+  A later metal-only change has no spare gate to use.
+
+The items below change.
+
+- The GDS of both levels differs in the threshold implant layers alone.
+- The timing views of both levels are new, at SS and FF (and TT for the
+  tile), and must be taken together from ``build/handoff_1.2``, whose
+  manifest names release 1.2 and its commit. ``make vt-handoff`` builds it.
+  The top's views time the inputs of a gate that carry one net one by one,
+  as those of release 1.1 do, and the manifest says so.
+- Paths slow down where they had slack. Setup at SS keeps at least 12 ps in
+  each level's own timing, and the ports' arcs move by a few ps.
+- The leakage of the standard cells falls as below, from the workload's
+  activity (run 6). SRAMs and decap cells are not included.
+
++--------+------------------+------------------+
+| Corner | Release 1.1      | Release 1.2      |
++========+==================+==================+
+| TT     | 776.0 uW         | 505.7 uW         |
++--------+------------------+------------------+
+| SS     | 5,873.5 uW       | 4,171.9 uW       |
++--------+------------------+------------------+
+| FF     | 468.5 uW         | 298.7 uW         |
++--------+------------------+------------------+
+
+The full-load power of the standard cells at TT falls from 94.0 to 92.0 mW,
+and the idle and partial ratios are 9.7% and 59.7%. The chip-level timing
+run of Section 9 passes on the 1.2 folder at SS and FF with no problem, and
+the check of the views against the layout passes, within the ranges below.
+
++---------------+-------+--------+-------------------+-----------+
+| Level         | Mode  | Corner | Ports (ps)        | Insertion |
++===============+=======+========+===================+===========+
+| ``tce``       | func  | SS     | -6.52 to +6.20    | 0.22 ps   |
++---------------+-------+--------+-------------------+-----------+
+| ``tce``       | func  | FF     | -6.53 to +5.79    | 0.20 ps   |
++---------------+-------+--------+-------------------+-----------+
+| ``tce_tile``  | func  | SS     | -5.23 to +0.38    | 0.15 ps   |
++---------------+-------+--------+-------------------+-----------+
+| ``tce_tile``  | func  | FF     | -2.52 to +0.42    | 0.17 ps   |
++---------------+-------+--------+-------------------+-----------+

@@ -1682,3 +1682,129 @@ From release 1.1 the views are written from the layout of the layer counters
 ECO, with the inputs of each gate timed one by one. The ports are those of
 release 1.0, but every bit of ``ahb_hrdata`` now has an arc from ``hclk``,
 where release 1.0 tied 17 of them to 0.
+
+18. Leakage recovery
+====================
+
+Release 1.2 lowers the macro's leakage by swapping cells of the routed levels
+to a higher threshold class where their paths have slack. In this kit a cell's
+SLVT, LVT and RVT versions share footprint and pins, so a swap moves no cell
+and no wire. The tile is swapped first, on its routed database of release 1.0,
+because one swap there counts 16 times. The top is then swapped on its routed
+database of release 1.1 and timed against the swapped tile's views. Function,
+RTL, pins, outline, placement, clock tree and routing stay as released.
+
+18.1 Starting point
+-------------------
+
+Release 1.1's standard cells leak 776.0 uW at TT, from the workload's activity
+(``make leakage-1.1``). The SLVT cells hold 62% of it, in 17% of the cells.
+The table below gives each level.
+
++-----------------+---------+----------------+----------------+---------------+
+| Level           | Cells   | SLVT leakage   | LVT leakage    | RVT leakage   |
++=================+=========+================+================+===============+
+| One tile        | 14,483  | 18.57 uW       | 16.58 uW       | 0.46 uW       |
++-----------------+---------+----------------+----------------+---------------+
+| 16 tiles        | 231,728 | 297.08 uW      | 265.29 uW      | 7.43 uW       |
++-----------------+---------+----------------+----------------+---------------+
+| Top's own cells | 37,925  | 181.57 uW      | 23.15 uW       | 1.44 uW       |
++-----------------+---------+----------------+----------------+---------------+
+| Macro           | 269,653 | 478.65 uW      | 288.44 uW      | 8.87 uW       |
++-----------------+---------+----------------+----------------+---------------+
+
+Every register is LVT and leaks 227.8 uW of the total. The clock tree's
+buffers and gates leak 26.8 uW. Decap, tap and fill cells have no Liberty
+model and are not in these figures.
+
+18.2 Candidates and estimate
+----------------------------
+
+A candidate is a data-path cell that is not RVT. The clock tree's buffers
+and gates, every cell with a pin on the clock network, and the registers keep
+their cells. The registers could change class without changing the clock
+tree's cells or sinks, but the RVT scan flop's clock pin is 3% lighter than
+the LVT one (0.448 against 0.462 fF at SS). A swap would move the leaf
+arrivals, and the skew at SS has 3.1 ps to spare.
+
+The worst setup slack at SS through each candidate, as the swap stage times
+it (``make vt-measure``), gives the estimate. Cells whose slack is at least 50
+ps are counted as swapped to RVT, and the cells between 20 and 50 ps to LVT
+at half their count.
+
++-----------------+------------------------------+------------------------------+----------------+
+| Level           | SLVT data cells by slack     | LVT data cells by slack      | Estimate       |
++=================+==============================+==============================+================+
+| One tile        | 667 under 20 ps, 359 from 20 | 28 under 20 ps, 247 from 20  | 3,400 cells,   |
+|                 | to 50 ps, 1,019 above        | to 50 ps, 2,102 above        | 12 uW          |
++-----------------+------------------------------+------------------------------+----------------+
+| Top's own cells | 5 under 20 ps, 56 from 20 to | 9 under 20 ps, 7 from 20 to  | 18,100 cells,  |
+|                 | 50 ps, 13,364 above          | 50 ps, 4,684 above           | 181 uW         |
++-----------------+------------------------------+------------------------------+----------------+
+
+Each cell's leakage at TT is scaled by the share of its class and slack bin
+in the leakage at SS. With 16 tiles the estimate saves 12 x 16 + 181 = 373 uW
+at TT, 48% of the macro's leakage, against the bound of 30%. It takes each
+cell's slack alone, as though no two candidates shared a path, so it is an
+upper bound, most of all on the tile, whose paths have the least slack.
+
+18.3 Guard band
+---------------
+
+A swap must leave every path at SS at least the guard band above the limit on
+the swap stage's own timing. Paths already under it keep every cell on them.
+The guard band comes from the stage's timing against sign-off's on the
+layouts of release 1.1, endpoint by endpoint (``make vt-guard``).
+
++----------+-----------+------------------------------+------------------------------+----------------+
+| Level    | Endpoints | Stage above sign-off, all    | Stage above sign-off, within | Ports          |
+|          |           | endpoints                    | 150 ps of the limit          |                |
++==========+===========+==============================+==============================+================+
+| Tile     | 9,066     | at most +0.99 ps             | at most -2.75 ps             | -28.6 to -25.2 |
+|          |           |                              |                              | ps             |
++----------+-----------+------------------------------+------------------------------+----------------+
+| Top      | 18,253    | at most +58.0 ps             | at most +2.07 ps             | -58.3 to -3.6  |
+|          |           |                              |                              | ps             |
++----------+-----------+------------------------------+------------------------------+----------------+
+
+Near the limit the stage reads at most 2.07 ps above sign-off, so the guard
+band is 10 + 2.07 ps, rounded up to 12 ps. The larger differences lie on
+endpoints with at least 110 ps of slack at sign-off, such as the counts that
+cross into the fabric clock, where the stage's timing of the crossing reads
+up to 58 ps more. The stage reads the tile's ports 25 to 29 ps below
+sign-off, because the layout tool's timer chooses another register as the
+reference of the port budgets. Those paths therefore lie under the guard
+band on the stage and keep their cells. Sign-off of the swapped layouts is
+the final judge.
+
+18.4 Method
+-----------
+
+The stage swaps in rounds, each at a margin above the guard band: 400, 200,
+120, 80, 50, 30, 20, 12, 6 and 0 ps. A round swaps every candidate whose
+worst slack is at least the guard band plus the margin, so the cells with the
+most slack go first. It then mends what the round broke: for each endpoint
+that fell under the guard band, or under its starting slack where that was
+already below it, the half of the round's cells on its worst path that spend
+the most delay for the leakage they save go back, until no endpoint is left.
+A path slowed only by the pin load of a swapped neighbour sends that
+neighbour back. A new slew or load miss sends back the swapped cells on its
+net. A cell that went back keeps its class for the rest of the pass. The
+first pass tries RVT for SLVT and LVT cells, the second LVT for the SLVT
+cells that stayed.
+
+Hold moves only through the input pins of swapped cells, whose capacitance
+differs a little between classes, and the stage reports it at FF and SS
+after the swap. The top is swapped against the swapped tile's SS view. The
+flat macro is then timed at SS as the own flat timing check times it, and
+every swap on a path under the guard band is taken back, a tile cell in all
+16 tiles. That timer reads some paths inside the tiles more slowly than each
+level's own timing does, chains of full adders above all. The views of both
+levels are then written from the final databases, one corner a session.
+
+Each level has its own sign-off configuration, ``tce_tile_recovery`` and
+``tce_recovery``, with the level's limits, the released synthesized netlist,
+a frozen table that keeps ports, pins, pin order, outline, placement, logic,
+clock tree and every routing and via layer, and goals of no cell added,
+removed or moved, no net rerouted and sign-off power not above release
+1.1's.

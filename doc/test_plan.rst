@@ -794,3 +794,23 @@ testbench.
 |                                                  | three of the plan's first draft, each by its named   |
 |                                                  | run.                                                 |
 +--------------------------------------------------+------------------------------------------------------+
+
+7. Release 1.2 threshold swap
+=============================
+
+Release 1.2 changes the threshold class of cells and nothing else, so the
+testbench and its data are those of release 1.1 and gain no run. Each 1.2
+sign-off configuration runs the bench on the RTL and, through ``gatesim``,
+on the swapped netlists, and its ``equiv`` check compares the swapped
+netlist with the released synthesized one. The faults of Section 6.4 run
+again under ``tce_recovery``. The scan shift simulation passes through every
+chain of both swapped netlists (``make vt-scan-sim``), and the power runs
+take their activity from the swapped netlists, on which the workload runs
+as on release 1.1 (252.29 MACs per cycle).
+
+The swap stage's own script was seen to stop on a bad input: a path under
+the guard band with no swapped cell on it, which it reports and does not
+pass over (``runs/leakage_recovery.rst``, Section 3). Its slack
+comparison with sign-off (``flow/vt_recovery/compare_slack.py``) ends with
+status 2 on an endpoints file cut to 100 lines, and its slack histogram
+(``slack_histogram.py``) on a cells file with a wrong header.
