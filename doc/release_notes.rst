@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_notes.rst : releases 1.0 and 1.1 of the Nihal-TCE macro
+.. release_notes.rst : releases 1.0 to 1.2 of the Nihal-TCE macro
 .. ==========================================================================
 
 =======================
@@ -163,3 +163,66 @@ with 32 checks, the record compared.
 - CYCLES saturation at 2^32 - 1 cycles is checked on the counter alone
   (``make eco-counter-sim``), not through the engine's ports.
 - The open items of release 1.0 above stand for 1.1 as well.
+
+5. Release 1.2
+==============
+
+Release 1.2 lowers the macro's leakage by swapping data-path cells of the
+routed tile (release 1.0) and top (release 1.1) to a higher threshold class
+where their paths have slack (Nihal-TCE Specification, Section 18). Function,
+RTL, testbench, pins, outline, placement, clock tree and routing are those
+of release 1.1, and the files of releases 1.0 and 1.1 still rebuild them
+unchanged. ``flow/vt_recovery/`` holds the stage, and
+``runs/leakage_recovery.rst`` records it with its trials and a
+before-and-after table. ``make vt-handoff`` writes ``build/handoff_1.2``
+with the same files as the 1.1 folder, both levels' built from the swapped
+layouts, and a manifest that names release 1.2.
+
+5.1 Figures
+-----------
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 4903414 (run 6, ``runs/signoff_6.rst``), which rebuilt
+releases 1.0 and 1.1 with their recorded figures and then release 1.2. Its
+last step, the 1.2 top's sign-off, failed because make had merged the top's
+GDS before the swapped tile's LEF was written. After the fix (commit
+c4f62a5) the 1.2 hand-off, maps and top sign-off ran again in the same
+folder (run 6b). The table below gives the targets of release 1.2, from its sign-off
+configurations (``signoff/tce_tile_recovery.toml`` and
+``signoff/tce_recovery.toml``, the locked limits of each level with a frozen
+table and goals of their own) and from the own checks.
+
+==============================  ====================  =========================================
+Target                          Limit                 Measured
+==============================  ====================  =========================================
+Leakage at TT, macro            30% below 1.1's       505.7 against 776.0 uW, 34.8% below (own)
+Full-load power at TT           not above 94.0 mW     92.0 mW (own)
+Idle, partial load power        <= 15%, <= 65%        9.7%, 59.7% (own)
+SLVT share, macro and top       below 1.1's, <= 32%   8.5% (17.1%), top 2.6% (35.5%) (own)
+Setup at SS                     >= 12 ps              tile +14.6, top +13.3 ps (sign-off), flat
+                                                      +12.1 ps (own)
+Hold at FF                      >= 0                  tile +5.2, top +4.8 ps (sign-off), flat
+                                                      +5.7 ps (own)
+Clock insertion, skew           unchanged, <= 595,    520.3, 96.9 ps SS; 328.6, 68.8 ps FF,
+                                <= 100 ps             as 1.1 (own)
+Cells added, removed, moved     0                     0, 0, 0 (sign-off)
+Nets rerouted                   0                     0 (sign-off)
+Sign-off power_mw               not above 1.1's       tile 4.8707 (4.9537), top 242.99 (244.88)
+Cells resized                   no limit              tile 1,944, top 16,901 (sign-off)
+Scan shift                      no mismatch           0 of 2,802,699 top, 0 of 151,417 tile
+Views against layout            10 ps, 2 ps           ports -6.53 to +6.20 ps, insertion 0.22 ps
+Chip-level timing               no problem            0 problems at SS and FF
+==============================  ====================  =========================================
+
+5.2 Open items and limits
+-------------------------
+
+- The registers keep their LVT cells, which leak 45% of the 1.2 total,
+  because a swap would move the clock arrivals.
+- The swap stage times the tile's ports 25 to 29 ps below sign-off, so the
+  cells on those paths keep their class.
+- Release 1.0 holds no spare cells, and neither 1.1 nor 1.2 adds any.
+- The whole rebuild from a clean checkout of commit c4f62a5, with the fixed
+  GDS rule, has not been run; run 6 rebuilt commit 4903414 and run 6b redid
+  the steps after the fix.
+- The open items of releases 1.0 and 1.1 above stand for 1.2 as well.

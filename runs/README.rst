@@ -38,6 +38,8 @@ chains by leaf          routed          0.0       0.0       5.7                 
 chains by leaf          sign-off        +14.6     0         +5.3                 0      2,755.4     tile_signoff_1
 rebuild, run 2          sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_2
 release rebuild, run 3  sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_3
+threshold swap, 1.2     routed          -12.2     -16.7     5.7                  0      2,781.7     leakage_recovery
+threshold swap, 1.2     sign-off        +14.6     0         +5.2                 0      2,755.4     signoff_6
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
 Area is the cell area with taps, from the stage summary, except in the
@@ -53,6 +55,10 @@ there was -67 ps. The row with a skew limit of 25 ps and a hold margin of
 the clock tree with a 50 ps limit to the first sign-off keep the chains
 stitched by location; the last four order them anew by the leaves of the
 tree, which is the flow's state. The routed tile uses 63.7% of its core.
+The routed row of the threshold swap reads the parasitics ahead of the
+constraints, as sign-off does, so its port budgets count from another
+reference register and its ports read 25 to 29 ps below sign-off
+(Nihal-TCE Specification, Section 18.3).
 
 2. Top
 ======
@@ -89,6 +95,8 @@ release rebuild        sign-off    +36.1       0         +4.8                 0 
 counters ECO, 1.1      routed      0           0         6.1        0         0      108,496.3   tce_counters_eco
 counters ECO, 1.1      sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_4
 views input by input   sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_5
+threshold swap, 1.2    routed      0           0         6.1                  0      108,496.3   leakage_recovery
+threshold swap, 1.2    sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_6
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -110,7 +118,9 @@ ECO stages, and its fill places 129,950 decap cells and 23,760 fillers.
 the release rebuild (record signoff_3), as ``scripts/handoff/compare_timing.py``
 wrote it; run 5 wrote it again unchanged. ``views_against_layout_1.1.rpt`` is
 the same table for the 1.1 hand-off folder, written by the same script in run
-5 (record signoff_5). ``signoff.csv`` holds the recorded sign-off figures of
-the release rebuild and of the ECO, which run 5 wrote again unchanged.
+5 (record signoff_5), and ``views_against_layout_1.2.rpt`` that of the 1.2
+folder, written in run 6 (record signoff_6). ``signoff.csv`` holds the
+recorded sign-off figures of the release rebuild, of the ECO and of both
+levels of release 1.2; run 6 wrote the first two again unchanged.
 ``layout_tile.png`` is drawn by ``make pictures`` from the release rebuild's
-GDS.
+GDS, and ``vt_map_1.1.png`` by ``make vt-pictures`` from the 1.1 top's GDS.

@@ -51,6 +51,32 @@ tce_counters,setup_slack_ns,0.036103
 tce_counters,synth_cells,21996
 tce_counters,timed_endpoints,36506
 tce_counters,wire_length_um,1.08147e+06
+tce_recovery,bench_cycles,14612
+tce_recovery,bench_idle_end_ns,6307.8
+tce_recovery,bench_idle_start_ns,307.8
+tce_recovery,bench_idle_token_duty_pct,0
+tce_recovery,bench_macs_per_cycle,252.286
+tce_recovery,bench_partial_end_ns,7504.7
+tce_recovery,bench_partial_start_ns,309.7
+tce_recovery,bench_partial_token_duty_pct,50.035
+tce_recovery,bench_sparse_cycles,6111
+tce_recovery,bench_sparse_efficiency_pct,99.836
+tce_recovery,bench_sparse_planned_cycles,6101
+tce_recovery,bench_workload_end_ns,15690.7
+tce_recovery,bench_workload_start_ns,1079.7
+tce_recovery,cell_area_um2,5459.52
+tce_recovery,core_area_um2,169086
+tce_recovery,die_area_um2,169086
+tce_recovery,excepted_endpoints,268
+tce_recovery,exceptions,14
+tce_recovery,hold_slack_ns,0.004784
+tce_recovery,max_delays_ns,1
+tce_recovery,period_ns,1
+tce_recovery,power_mw,242.993
+tce_recovery,setup_slack_ns,0.013284
+tce_recovery,synth_cells,21996
+tce_recovery,timed_endpoints,36506
+tce_recovery,wire_length_um,1.08147e+06
 tce_tile,bench_cycles,14612
 tce_tile,bench_macs_per_cycle,252.286
 tce_tile,bench_workload_end_ns,15682.7
