@@ -182,12 +182,13 @@ layouts, and a manifest that names release 1.2.
 -----------
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 4903414 (run 6, ``runs/signoff_6.rst``), which rebuilt
-releases 1.0 and 1.1 with their recorded figures and then release 1.2. Its
-last step, the 1.2 top's sign-off, failed because make had merged the top's
-GDS before the swapped tile's LEF was written. After the fix (commit
-c4f62a5) the 1.2 hand-off, maps and top sign-off ran again in the same
-folder (run 6b). The table below gives the targets of release 1.2, from its sign-off
+checkout of commit 63f12a3 (run 7, ``runs/signoff_7.rst``), which rebuilt
+releases 1.0 and 1.1 with their recorded figures and then release 1.2, with
+SIGNOFF PASS at all five configurations. An earlier rebuild of commit
+4903414 (run 6, ``runs/signoff_6.rst``) had merged the 1.2 top's GDS before
+the swapped tile's LEF was written; commit c4f62a5 fixed that rule, and run
+7 gave the figures of run 6 and of its rerun after the fix (run 6b) again.
+The table below gives the targets of release 1.2, from its sign-off
 configurations (``signoff/tce_tile_recovery.toml`` and
 ``signoff/tce_recovery.toml``, the locked limits of each level with a frozen
 table and goals of their own) and from the own checks.
@@ -222,7 +223,4 @@ Chip-level timing               no problem            0 problems at SS and FF
 - The swap stage times the tile's ports 25 to 29 ps below sign-off, so the
   cells on those paths keep their class.
 - Release 1.0 holds no spare cells, and neither 1.1 nor 1.2 adds any.
-- The whole rebuild from a clean checkout of commit c4f62a5, with the fixed
-  GDS rule, has not been run; run 6 rebuilt commit 4903414 and run 6b redid
-  the steps after the fix.
 - The open items of releases 1.0 and 1.1 above stand for 1.2 as well.

@@ -40,6 +40,7 @@ rebuild, run 2          sign-off        +14.6     0         +5.3                
 release rebuild, run 3  sign-off        +14.6     0         +5.3                 0      2,755.4     signoff_3
 threshold swap, 1.2     routed          -12.2     -16.7     5.7                  0      2,781.7     leakage_recovery
 threshold swap, 1.2     sign-off        +14.6     0         +5.2                 0      2,755.4     signoff_6
+1.2 rebuild, run 7      sign-off        +14.6     0         +5.2                 0      2,755.4     signoff_7
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
 Area is the cell area with taps, from the stage summary, except in the
@@ -97,6 +98,7 @@ counters ECO, 1.1      sign-off    +36.1       0         +4.8                 0 
 views input by input   sign-off    +36.1       0         +4.8                 0      108,496.3   signoff_5
 threshold swap, 1.2    routed      0           0         6.1                  0      108,496.3   leakage_recovery
 threshold swap, 1.2    sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_6
+1.2 rebuild, run 7     sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_7
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -121,6 +123,7 @@ the same table for the 1.1 hand-off folder, written by the same script in run
 5 (record signoff_5), and ``views_against_layout_1.2.rpt`` that of the 1.2
 folder, written in run 6 (record signoff_6). ``signoff.csv`` holds the
 recorded sign-off figures of the release rebuild, of the ECO and of both
-levels of release 1.2; run 6 wrote the first two again unchanged.
+levels of release 1.2; run 6 wrote the first two again unchanged, and run 7
+(record signoff_7) all four.
 ``layout_tile.png`` is drawn by ``make pictures`` from the release rebuild's
 GDS, and ``vt_map_1.1.png`` by ``make vt-pictures`` from the 1.1 top's GDS.

@@ -152,9 +152,9 @@ band of the specification were written from the measurements of Section 1.
 4. Result
 =========
 
-The table gives release 1.1 (run 5, which run 6 reproduced) against release
-1.2 (runs 6 and 6b). Own checks are marked (own), sign-off figures
-(sign-off).
+The table gives release 1.1 (run 5, which runs 6 and 7 reproduced) against
+release 1.2 (runs 6 and 6b, which run 7 reproduced from a clean checkout).
+Own checks are marked (own), sign-off figures (sign-off).
 
 +-----------------------------------+-----------------------+-----------------------+
 | Figure                            | Release 1.1           | Release 1.2           |
@@ -218,8 +218,9 @@ Registers now hold 45% of the macro's leakage (227.8 uW).
 5. Sign-off
 ===========
 
-The sign-off lines of runs 6 and 6b and the release runs are in
-``runs/signoff_6.rst``. Both 1.2 configurations end in SIGNOFF PASS, with no
+The sign-off lines of runs 6 and 6b and their release runs are in
+``runs/signoff_6.rst``, those of run 7 (a clean rebuild of commit 63f12a3)
+and its release runs in ``runs/signoff_7.rst``. Both 1.2 configurations end in SIGNOFF PASS, with no
 cell added, removed or moved and no net rerouted.
 
 6. Not done
