@@ -295,3 +295,62 @@ review. Its findings and their cover are listed below.
 |       | 1.1 added none, so no later change   |          | integration notes; 1.2 adds none |                                  |
 |       | can be metal-only.                   |          | either.                          |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+5. Release 1.3 plan review
+==========================
+
+The spare-cell plan (Nihal-TCE Specification, Section 19) was reviewed before
+its layout stage against the requirements, the specification and the targets
+of release 1.3, by working cases on release 1.2's sign-off timing tables, flat
+timing report, routed DEFs and the kit's Liberty and LEF files. No layout or
+sign-off tool was run in that review. Its findings and their cover are listed
+below; Section 19 holds the fixes.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-28 | The named logic's slack was read at  | High     | Slack is taken into and out of   | Section 19.1 table, from run 7's |
+|       | paths into its registers only. Paths |          | the named registers, and Section | sign-off timing tables. No trial |
+|       | out of them have 14.6 to 39.4 ps     |          | 19.3 states which logic each     | change on a thin path was run;   |
+|       | (``mul_row`` to ``window`` 18.3 ps,  |          | bound serves. The thin paths are | the run record lists it.         |
+|       | ``first_write`` to an SRAM's write   |          | not served at the bound.         |                                  |
+|       | data 18.8 ps), which a spare at the  |          |                                  |                                  |
+|       | bound cannot meet.                   |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-29 | The reach delay used ``AO22x1``      | High     | d(L) is driven by the flop's     | Section 19.3; each later use is  |
+|       | (5.33 ps/fF), but the flop's ``QN``  |          | ``QN``, and the spare gate's own | timed by sign-off.               |
+|       | is weaker (6.15 ps/fF), and a fix    |          | delay is stated as a cost the    |                                  |
+|       | also pays the gate's own delay (up   |          | slack must cover.                |                                  |
+|       | to 51 ps for the mux).               |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-30 | Later use allowed M6, M7, V5 and V6  | High     | The tile's changes use M2 to M5  | Section 19.7; the 1.3 tie        |
+|       | in the tile, whose routing ends at   |          | and V1 to V4, the top's M2 to M7 | wiring holds to M2 and M3        |
+|       | M5 under the top's M6 straps.        |          | and V1 to V6.                    | (sign-off frozen layer items).   |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-31 | Reach was judged at group centres;   | Medium   | The plan measures reach on the   | Own reach check on the routed    |
+|       | with keep-outs a tile flop lands     |          | placed spares and adds groups    | database (``make sp-reach``) and |
+|       | 11.7 um away and a cell lies 18.2 um |          | until every kind meets the       | its bad case with one group      |
+|       | from the nearest spare flop.         |          | bound.                           | taken out (``make                |
+|       |                                      |          |                                  | sp-reach-bad``).                 |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-32 | Section 12 said every flop is on a   | Medium   | Section 12 names functional      | Scan shift simulation of the 1.3 |
+|       | chain, and a used spare flop had no  |          | flops; Section 19.7 stitches a   | netlists (chains unchanged).     |
+|       | way onto one.                        |          | used flop into its clock's chain |                                  |
+|       |                                      |          | by metal.                        |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-33 | The tied clock was argued from 216   | Low      | Redone with 24 flops a tile and  | Own clock tree check on the 1.3  |
+|       | flops a tile, where there are 24.    |          | 0.7 ps a flop on a ``BUFx12f``   | layouts: insertion and skew as   |
+|       |                                      |          | leaf.                            | in 1.2.                          |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-34 | The group leakage left out the nine  | Low      | 15.26 nW a group.                | ``power_mw`` goals of            |
+|       | tie cells (15.260 against 15.25 nW). |          |                                  | ``tce_tile_spares`` and          |
+|       |                                      |          |                                  | ``tce_spares``.                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-35 | Read literally, the keep-out under   | Low      | The rule names signal wires and  | Plan report of each level (runs  |
+|       | released M1 and M2 wires also covers |          | vias; the rails do not count.    | of allowed sites).               |
+|       | the supply rails on every row edge.  |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-36 | The 34.1 ps counter path was called  | Low      | Named as the stop path from      | Section 19.1.                    |
+|       | the carry of the cycle count; it is  |          | ``layer_done``.                  |                                  |
+|       | the stop path from ``layer_done``.   |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

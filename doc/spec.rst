@@ -1099,8 +1099,9 @@ records give the figures).
 12. Scan
 ========
 
-Every flop is a scan flop from the floorplan on, and every flop is on a scan
-chain. The limit is 320 flops per chain in tiles and top alike. The tiles keep
+Every flop is a scan flop from the floorplan on, and every functional flop is
+on a scan chain. The spare flops of release 1.3 (Section 19) carry no function
+and stay off the chains until a change uses them. The limit is 320 flops per chain in tiles and top alike. The tiles keep
 their chains to 300 as a margin, and the top's core-clock flops are shared
 evenly over its 19 core-clock chains. The chains are sized as below.
 
@@ -1808,3 +1809,231 @@ a frozen table that keeps ports, pins, pin order, outline, placement, logic,
 clock tree and every routing and via layer, and goals of no cell added,
 removed or moved, no net rerouted and sign-off power not above release
 1.1's.
+
+19. Spare cells
+===============
+
+Release 1.3 places groups of spare cells in free sites of the routed tile and
+top of release 1.2, so that a fix found after the base layers are committed
+can be made in metal alone. The tile comes first, because one group there
+serves all 16 tiles, and the top is then timed against the views of the tile
+with spares. No released cell moves or changes, and no released wire
+changes. Fill and decap are taken out only where a spare stands. Function,
+RTL, pins, outline, clock tree and scan chains stay as released in 1.2.
+
+19.1 Use
+--------
+
+The spares serve changes to the control logic of each level. The table below
+gives the logic, its registers and the least setup slack at SS of the paths
+into and out of those registers in release 1.2's sign-off (run 7).
+
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Level | Logic                         | Registers                                     | Into     | Out of   |
++=======+===============================+===============================================+==========+==========+
+| Top   | Register file decode and read | ``u_regfile.*``                               | 690.7 ps | 476.0 ps |
+|       | mux                           |                                               |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Top   | Sequencer and core control    | ``u_sequencer.*``, ``u_control.*``            | 70.7 ps  | 86.1 ps  |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Top   | Feeder control                | ``u_feeder.next_*``, ``tok_*``, ``credits``,  | 63.0 ps  | 39.4 ps  |
+|       |                               | ``queue_valid``, ``head_slot``, ``tail_slot`` |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Top   | Bank handshakes               | ``g_bank[*].u_bank.first_write``,             | 143.8 ps | 18.8 ps  |
+|       |                               | ``bank_reset``                                |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Top   | Result-stream handshake       | ``u_result.res_t*``, ``entry_valid``,         | 60.6 ps  | 34.1 ps  |
+|       |                               | ``read_pointer``, ``result_credit``,          |          |          |
+|       |                               | ``layer_done``                                |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Top   | Layer counters                | ``u_counters.*``                              | 34.1 ps  | 110.2 ps |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Tile  | Window shift and weight       | ``mul_row``, ``in_select*``                   | 32.3 ps  | 18.3 ps  |
+|       | select                        |                                               |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Tile  | Export handshake and credits  | ``exp_*``, ``fifo_*``, ``read_position``,     | 80.0 ps  | 14.6 ps  |
+|       |                               | ``lane_position``                             |          |          |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+| Tile  | Data path control             | ``in_*``, ``weight_write*``, ``tile_reset``   | 150.3 ps | 318.7 ps |
++-------+-------------------------------+-----------------------------------------------+----------+----------+
+
+The thin figures lie on data paths that these registers start: the window's
+shift (``mul_row`` to ``window``), the export data outputs, the first write
+into an SRAM's write data, the tokens into the tiles (``tok_valid``) and the
+stop of the cycle count at ``layer_done``.
+
+19.2 Mix of one group
+---------------------
+
+A group holds one cell of each kind below, and each spare has a tie cell of
+its own (``TIELOx1``) that abuts it on the left. A multiplexer is built from
+the AND-OR gate and the group's inverter, since the kit has no 2:1 mux cell.
+
++--------+------------------+-------+--------------------------------------------------+
+| Kind   | Cell             | Sites | Reason for the drive                             |
++========+==================+=======+==================================================+
+| inv    | ``INVx2``        | 4     | also a small buffer for a re-driven net          |
++--------+------------------+-------+--------------------------------------------------+
+| buf    | ``BUFx2``        | 5     | splits a load or delays a hold path              |
++--------+------------------+-------+--------------------------------------------------+
+| nand2  | ``NAND2x1``      | 6     | the smallest drive that the flow itself uses     |
++--------+------------------+-------+--------------------------------------------------+
+| nor2   | ``NOR2x1``       | 6     | as above                                         |
++--------+------------------+-------+--------------------------------------------------+
+| aoi21  | ``AOI21x1``      | 8     | as above                                         |
++--------+------------------+-------+--------------------------------------------------+
+| oai21  | ``OAI21x1``      | 8     | as above                                         |
++--------+------------------+-------+--------------------------------------------------+
+| xor2   | ``XOR2x2``       | 11    | smaller than ``XOR2x1`` in this kit              |
++--------+------------------+-------+--------------------------------------------------+
+| ao22   | ``AO22x1``       | 9     | the mux with the inverter                        |
++--------+------------------+-------+--------------------------------------------------+
+| flop   | ``SDFHx1``       | 25    | the design's own scan flop                       |
++--------+------------------+-------+--------------------------------------------------+
+
+Every spare is LVT, the class of the design's registers and of most of its
+data path. A metal-only change cannot change a cell's class, since the
+implant is a base layer, and a fix on a path near the clock period needs a
+fast cell. SLVT would gain about 10% of speed for six to ten times the
+leakage, and RVT would lose about a third. A group with its nine tie cells
+leaks at most 15.26 nW at TT in the worst input state (Liberty), 12.6 nW on
+average, and at most 167.6 nW at SS. The tile's groups count 16 times. The
+fractional drive strengths stay out, as in synthesis, since they crowd the
+pins.
+
+19.3 Number and reach
+---------------------
+
+A group lies within a bound of every standard cell of its level, for each
+kind of the mix, measured as the Manhattan distance between cell centres.
+The bound follows from the delay that a connection of that length adds at
+SS, driven by the weakest output of the mix (the flop's ``QN``, 6.15 ps/fF),
+on signal wire of 0.173 fF/um and 32.3 ohm/um (the kit's values for routing
+estimates):
+
+    d(L) = 6.15 x 0.173 x L + 0.5 x 0.0323 x 0.173 x L^2 = 1.064 L + 0.0028 L^2 ps
+
+A connection must leave the guard band of Section 18.3 (12 ps) on the path
+that it joins, so a bound L serves the logic whose paths have at least
+12 ps + d(L).
+
+- Tile: the bound is 18 um, d = 20.1 ps, which serves paths of 32.1 ps and
+  more: the data path control, the export handshake's registers and the
+  paths into the select registers.
+- Top: the bound is 35 um, d = 40.7 ps, which serves paths of 52.7 ps and
+  more: the register file, the sequencer and core control, and the paths
+  into the feeder's and the result stream's control registers and the
+  counters.
+
+The thin paths of Section 19.1 (14.6 to 39.4 ps) are not served at the
+bound. A change on them takes a spare within a few microns, or a change of
+the pipeline. A fix also adds the spare gate's own delay, about 8 ps for the
+inverter to 36 ps for the AND-OR gate at SS, which the slack must cover too.
+
+Groups sit on a square pitch: one in each pitch bin of the die that holds
+standard cells of the level, at the bin's centre of those cells. Registers of
+the named logic weigh four times in that centre, which draws the groups
+toward the control logic. Where the placed spares leave a cell beyond the
+bound, a group is added at the farthest such cell until none is left.
+
++-------+-------------+--------+-------+--------+-----------------+--------+
+| Level | Logic cells | Pitch  | Bound | Groups | Spares          | Ties   |
++=======+=============+========+=======+========+=================+========+
+| Tile  | 14,483      | 14 um  | 18 um | 24     | 216 (1.49%)     | 216    |
++-------+-------------+--------+-------+--------+-----------------+--------+
+| Top   | 37,925      | 35 um  | 35 um | 81     | 729 (1.92%)     | 729    |
++-------+-------------+--------+-------+--------+-----------------+--------+
+
+With 16 tiles the macro holds 16 x 216 + 729 = 4,185 spares.
+
+19.4 Placement
+--------------
+
+Spares go into free sites of the routed database, which hold fill and decap
+cells only. A spare and its tie take a run of such sites, the fill and decap
+cells that overlap the run are taken out, and the sites that those cells
+covered beside the run are filled again with fill or decap of the same class.
+A spare is kept:
+
+- 1 um and one row away from every buffer and gate of the clock tree;
+- 4 um away from an SRAM's pin edge, where the pin wires and hold buffers
+  lie (top);
+- out of 5 um bins whose released M2 to M4 wiring uses over half of the
+  tracks, from 1.2's routed wiring;
+- out of sites under any released M1 or M2 signal wire or V1 or V2 via of a
+  signal net, within 80 nm, so that its pins can be reached and the flop's
+  own M2 shapes keep their spacing. The supply rails do not count.
+
+Each spare takes the nearest allowed run to its group's centre. The flop of a
+group goes toward the nearest clock leaf buffer within 8 um of that centre,
+so that a later connection to the leaf is short.
+
+19.5 Tie-off
+------------
+
+Every spare input, the flop's clock, data, scan input and scan enable
+included, goes to the spare's own tie cell, and no input is tied to a
+released net. Outputs stay open. The spare flops are outside the scan
+chains, which keep their order and length.
+
+A spare flop's clock is tied rather than put on a leaf. One spare flop on a
+``BUFx12f`` leaf moves that leaf's arrival by about 0.7 ps, within the 3.1 ps
+that the skew at SS has to spare, but the 24 flops of a tile and the 81 of
+the top would add sinks to the released tree and change its figures. A
+change that uses a spare flop connects its clock pin to the nearest leaf net
+and times that leaf again.
+
+The tie nets are routed on M2 and M3 in a scratch session in which every
+released net is held as special wiring, since the router otherwise moves
+released wires to make way. The tie nets' wiring is then joined to the
+placed design.
+
+19.6 Names and goals
+--------------------
+
+Every added instance and net starts with ``spare_``: the spare
+``spare_gNNN_KIND``, its tie ``spare_gNNN_KIND_tie``, the tie net
+``spare_gNNN_KIND_tie_net`` and the fill placed again ``spare_fill_N``.
+Sign-off's frozen table lets ``spare_*`` change and nothing else.
+
+Each level has its own sign-off configuration, ``tce_tile_spares`` and
+``tce_spares``, with the level's limits, the released synthesized netlist,
+and a frozen table that starts at the routed database of release 1.2 and
+keeps ports, pins, pin order, outline, placement, logic, clock tree and every
+routing and via layer. Its goals:
+
++-------------------+--------------------+--------------------+-----------------------------------------+
+| Figure            | Tile               | Top                | Reason                                  |
++===================+====================+====================+=========================================+
+| ``cells_added``   | at most 432        | at most 1,458      | spares and ties; fill is not counted    |
++-------------------+--------------------+--------------------+-----------------------------------------+
+| ``cells_removed`` | 0                  | 0                  | only fill and decap go, which the       |
+|                   |                    |                    | figure does not count                   |
++-------------------+--------------------+--------------------+-----------------------------------------+
+| ``cells_moved``,  | 0                  | 0                  |                                         |
+| ``cells_resized`` |                    |                    |                                         |
++-------------------+--------------------+--------------------+-----------------------------------------+
+| ``nets_rerouted`` | at most 216        | at most 729        | the figure counts each new tie net;     |
+|                   |                    |                    | the layer items hold released wires     |
++-------------------+--------------------+--------------------+-----------------------------------------+
+| ``power_mw``      | 4.871056           | 243.000307         | 1.2's plus the spares' worst leakage at |
+|                   |                    |                    | TT, sign-off's power corner             |
++-------------------+--------------------+--------------------+-----------------------------------------+
+
+The power bounds are release 1.2's sign-off figures (4.870689 and 242.993210
+mW) plus 15.26 nW a group: 24 groups in the tile, and 81 in the top with the
+16 tiles' 384.
+
+19.7 Later use
+--------------
+
+A metal-only change takes a spare off its tie net by removing the tie
+wiring at the spare's pins, connects the spare to the nets of the fix, and
+routes the touched nets in a session that holds every other net, as the tie
+nets were routed. It may use M2 to M5 and V1 to V4 in the tile, whose
+routing ends at M5 under the top's straps, and M2 to M7 and V1 to V6 in the
+top. M1 and the layers below it, which draw the cells, stay as they are, and
+sign-off's frozen table then keeps ``base_layers``. A used spare flop joins
+the scan chain of its clock by metal, between two neighbouring flops of that
+chain. The stage writes the spare map again from the database: a spare whose
+inputs left its tie net is listed as used, with the nets on its pins.
