@@ -125,7 +125,8 @@ CHECKS_MODELS := $(CHECKS)/models/cells.v tests/fakeram_256x128.sv
 # $(call flat_timing,mode,corner,CORNER)
 flat_timing = ( $(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$(1)_$(2).log, \
     $(CHECKS)/flat_timing/$(1)_$(2).txt,$(call checks_flat,$(3)) MODE=$(1) CORNER=$(2) \
-    SDC=$(CHECKS_SDC_$(1)) CLOCKS=$(CHECKS_CLOCKS) REPORT=$(CHECKS)/flat_timing/$(1)_$(2)) \
+    SDC=$(CHECKS_SDC_$(1)) CLOCKS=$(CHECKS_CLOCKS) REPORT=$(CHECKS)/flat_timing/$(1)_$(2) \
+    HOOKS_DIR=$(HOOKS_DIR)) \
     && $(call clean_log,$(CHECKS)/flat_timing/$(1)_$(2).log,$(LAYOUT_LOG_FAILURES)) ) || status=1;
 
 check-flat-timing: $(CHECKS_LEVELS)

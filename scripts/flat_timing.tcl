@@ -9,6 +9,13 @@ set mode   [setting MODE]
 read_flat_design $corner
 read_mode [setting SDC] [setting CLOCKS]
 
+# Each input of a gate is timed alone, as sign-off's timer does. The hook is
+# required because the layout tool's default marks some gates inside the
+# tile copies as having inputs that switch together.
+if {![run_hook checks/flat]} {
+    error "hook checks/flat is missing from [setting HOOKS_DIR]"
+}
+
 # ----------------------------------------------------------------------------
 # Paths
 # ----------------------------------------------------------------------------
