@@ -29,6 +29,9 @@ help:
 	@echo "      vt-top-signoff vt-scan-sim"
 	@echo "      vt-checks vt-leakage leakage-1.1 vt-handoff vt-handoff-check vt-chip-timing vt-pictures"
 	@echo "      ci-vt (release 1.2)"
+	@echo "sp:   sp-tile sp-tile-views sp-tile-signoff sp-top sp-top-views sp-top-signoff sp-reach sp-reach-bad"
+	@echo "      sp-scan-sim sp-checks sp-leakage sp-handoff sp-handoff-check sp-chip-timing sp-pictures"
+	@echo "      ci-spares (release 1.3)"
 
 include tools/tools.mk
 
@@ -98,6 +101,7 @@ CI_TARGETS := ci-function
 
 include $(sort $(wildcard flow/*/block.mk))
 include flow/handoff.mk
+include flow/spares/spares.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
@@ -157,7 +161,8 @@ signoff:
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
 	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
 	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-handoff vt-handoff-check vt-chip-timing \
-	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff; do \
+	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff-beside-sp sp-top-views sp-top-signoff sp-reach \
+	    sp-reach-bad sp-scan-sim sp-checks sp-leakage sp-handoff sp-handoff-check sp-chip-timing sp-pictures; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -10,6 +10,7 @@ HANDOFF_WORK       ?= $(BUILD)/handoff_work
 HANDOFF_TOP_VIEWS  ?= $(TCE)/views
 HANDOFF_TILE_VIEWS ?= $(TILE)/views
 HANDOFF_THREADS    ?= $(NUM_CORES)
+HANDOFF_EXTRAS     ?=
 STA                ?= sta
 
 HANDOFF_MODES        := func shift
@@ -43,7 +44,7 @@ HANDOFF_CASES       := $(foreach mode,$(HANDOFF_MODES), \
                            $(foreach corner,$(HANDOFF_TOP_CORNERS),tce_$(mode)_$(corner)) \
                            $(foreach corner,$(HANDOFF_TILE_CORNERS),tce_tile_$(mode)_$(corner)))
 HANDOFF_FILES       := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_COPIES) $(HANDOFF_TILE_COPIES) \
-                           $(addsuffix .sdc,$(HANDOFF_CASES)))
+                           $(addsuffix .sdc,$(HANDOFF_CASES)) $(notdir $(HANDOFF_EXTRAS)))
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -54,6 +55,9 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_COPIES)): $(HANDOFF)/%: $(HANDOFF_TOP_VIEW
 $(addprefix $(HANDOFF)/,$(HANDOFF_TILE_COPIES)): $(HANDOFF)/%: $(HANDOFF_TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Other files that a release hands over, such as its spare maps
+$(foreach extra,$(HANDOFF_EXTRAS),$(eval $(HANDOFF)/$(notdir $(extra)): $(extra) ; @mkdir -p $$(@D) && cp $$< $$@))
 
 # ----------------------------------------------------------------------------
 # Stand-alone SDC

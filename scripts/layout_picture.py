@@ -5,6 +5,8 @@
 as NAME=RRGGBB, each filled solid. Run with klayout -zz -r, with the
 settings in the environment: GDS, LYP, SHOW, OUT, WIDTH, HEIGHT, and
 optionally WINDOW as x1,y1,x2,y2 in microns to draw that area alone.
+MARKS names a spare map whose cells are drawn as squares of MARK_UM
+microns in MARK_COLOR, with the layout's text labels left out.
 """
 
 import os
@@ -68,6 +70,34 @@ absent = sorted(set(colors) - shown)
 if absent:
     print(f"ERROR no layer named {', '.join(absent)} in {os.environ['LYP']}")
     sys.exit(1)
+
+if os.environ.get("MARKS"):
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    marks = layout.layer(1000, 0)
+    half = float(os.environ.get("MARK_UM", "1")) / 2
+    count = 0
+    with open(os.environ["MARKS"]) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        if header[4:6] != ["x_um", "y_um"]:
+            print(f"ERROR {os.environ['MARKS']}: unexpected header")
+            sys.exit(1)
+        for line in text:
+            fields = line.rstrip("\n").split("\t")
+            x, y = float(fields[4]), float(fields[5])
+            top.shapes(marks).insert(pya.DBox(x - half, y - half, x + half, y + half))
+            count += 1
+    node = pya.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.name = "spares"
+    node.fill_color = int(os.environ.get("MARK_COLOR", "ffffff"), 16)
+    node.frame_color = node.fill_color
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-text-font", "0")
+    view.set_config("draw-cell-box-texts", "false")
+    print(f"marked {count} spare cells")
 
 view.set_config("background-color", "#000000")
 if window is None:
