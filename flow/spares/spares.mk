@@ -208,15 +208,44 @@ sp-reach-bad: $(SP_TILE)/spare_map_tce_tile.tsv $(SP_TOP)/spare_map_tce.tsv
 
 
 # ============================================================================
-# Beside release 1.2
+# Beside other jobs
 # ============================================================================
-# The tile's spares need only the tile of release 1.2, so they run beside
-# the sign-off of the 1.2 top.
-.PHONY: sp-tile-all vt-top-signoff-beside-sp
+# The tile's spares and the top's views need only release 1.2's layouts, so
+# they are built beside the sign-off of the 1.2 top. The 1.3 top's sign-off
+# runs beside the own checks of release 1.3, which read only the layouts.
+# Each sign-off starts once make has built its inputs, and runs outside make,
+# so that no two makes judge the same stamps at once.
+.PHONY: sp-layouts vt-top-signoff-beside-sp sp-own sp-top-signoff-beside-own
 
-sp-tile-all: sp-tile-views sp-tile-signoff
+SP_OWN := sp-reach sp-reach-bad sp-scan-sim sp-checks sp-leakage sp-handoff sp-handoff-check sp-chip-timing \
+          sp-pictures
 
-vt-top-signoff-beside-sp:
-	$(MAKE) --no-print-directory -j 2 vt-top-signoff sp-tile-all
+# $(call beside,sign-off command,log,make targets) runs the sign-off in the
+# background and the targets meanwhile, prints the sign-off's log, and fails
+# if either failed.
+beside = ( $(1) ) > $(2) 2>&1 & signoff=$$!; \
+    $(MAKE) --no-print-directory -k $(3); made=$$?; \
+    wait $$signoff; verdict=$$?; cat $(2); test $$made -eq 0 -a $$verdict -eq 0
+
+sp-layouts:
+	$(MAKE) --no-print-directory -k sp-tile-views sp-tile-signoff sp-top-views sp-tile sp-top
+
+vt-top-signoff-beside-sp: $(VT_TOP)/6_final.gds $(VT_TOP_VIEWS) $(VT_TILE_VIEWS)
+	@test -f $(VT_TILE)/signoff_full/report.json || { echo "run make vt-tile-signoff first"; exit 1; }
+	@$(call beside,signoff run $(VT_TOP_SIGNOFF) --out $(VT_TOP)/signoff_full -j $(NUM_CORES) $(SIGNOFF_FLAGS), \
+	    $(VT_TOP)/logs/signoff_full.log,sp-layouts)
+
+sp-own:
+	@failed=0; \
+	for target in $(SP_OWN); do \
+	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "sp-own: $$target failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+sp-top-signoff-beside-own: $(SP_TOP)/6_final.gds $(SP_TOP_VIEWS) $(SP_TILE_VIEWS) $(SP_TOP)/spare_map_tce.tsv \
+        $(SP_TILE)/spare_map_tce_tile.tsv
+	@test -f $(SP_TILE)/signoff_full/report.json || { echo "run make sp-tile-signoff first"; exit 1; }
+	@$(call beside,signoff run $(SP_TOP_SIGNOFF) --out $(SP_TOP)/signoff_full -j $(NUM_CORES) $(SIGNOFF_FLAGS), \
+	    $(SP_TOP)/logs/signoff_full.log,sp-own)
 
 include flow/spares/release.mk
