@@ -95,8 +95,8 @@ if os.environ.get("MARKS"):
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
     view.set_config("text-visible", "false")
-    view.set_config("cell-box-text-font", "0")
-    view.set_config("draw-cell-box-texts", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     print(f"marked {count} spare cells")
 
 view.set_config("background-color", "#000000")

@@ -21,6 +21,7 @@ VIEWS = {
     ".lib": "timing",
     ".spef": "parasitics",
     ".sdc": "constraints",
+    ".tsv": "spares",
 }
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 
@@ -30,6 +31,11 @@ def describe(path):
     stem, extension = os.path.splitext(name)
     if extension not in VIEWS:
         raise ValueError(f"{name}: no view has this extension")
+    if extension == ".tsv":
+        match = re.fullmatch(r"spare_map_(tce_tile|tce)", stem)
+        if not match:
+            raise ValueError(f"{name}: not a spare map of tce or tce_tile")
+        return match.group(1), VIEWS[extension], "-", "-"
     match = re.fullmatch(r"(tce_tile|tce)(?:_(func|shift))?(?:_(ss|tt|ff))?", stem)
     if not match:
         raise ValueError(f"{name}: not a file of tce or tce_tile")
