@@ -346,9 +346,9 @@ below; Section 19 holds the fixes.
 |       | tie cells (15.260 against 15.25 nW). |          |                                  | ``tce_tile_spares`` and          |
 |       |                                      |          |                                  | ``tce_spares``.                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
-| DR-35 | Read literally, the keep-out under   | Low      | The rule names signal wires and  | Plan report of each level (runs  |
-|       | released M1 and M2 wires also covers |          | vias; the rails do not count.    | of allowed sites).               |
-|       | the supply rails on every row edge.  |          |                                  |                                  |
+| DR-35 | Read literally, the keep-out under   | Low      | The rule names signal wires and  | The plan reads signal nets only; |
+|       | released M1 and M2 wires also covers |          | vias; the rails do not count.    | the tie routing of both levels   |
+|       | the supply rails on every row edge.  |          |                                  | reached every spare pin.         |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
 | DR-36 | The 34.1 ps counter path was called  | Low      | Named as the stop path from      | Section 19.1.                    |
 |       | the carry of the cycle count; it is  |          | ``layer_done``.                  |                                  |

@@ -588,3 +588,49 @@ the check of the views against the layout passes, within the ranges below.
 +---------------+-------+--------+-------------------+-----------+
 | ``tce_tile``  | func  | FF     | -2.52 to +0.42    | 0.17 ps   |
 +---------------+-------+--------+-------------------+-----------+
+
+12. Release 1.3
+===============
+
+Release 1.3 adds spare cells to the routed tile and top of release 1.2 for
+later metal-only changes (Nihal-TCE Specification, Section 19). The items
+below are unchanged from release 1.2.
+
+- Ports, pin shapes, pin order, outline, layers and supply pins. The LEF of
+  both levels keeps every pin and the outline of release 1.2.
+- Every released cell, its place and class, every released wire, the clock
+  tree and the scan chains. The clock insertion and skew are those of 1.2
+  (520.3 and 96.9 ps at SS, 328.6 and 68.8 ps at FF).
+- Function, modes, clocks, resets and the constraints of Section 8.2. The
+  spares are outside the scan chains and the scan ports.
+
+The items below change.
+
+- The GDS of both levels holds the spares, their tie cells and tie wires on
+  M2 and M3, and the fill and decap placed again beside them. Every added
+  instance and net is named ``spare_*``.
+- The timing views of both levels are new and must be taken together from
+  ``build/handoff_1.3``, whose manifest names release 1.3 and its commit.
+  ``make sp-handoff`` builds it. The folder also holds the spare maps
+  ``spare_map_tce.tsv`` and ``spare_map_tce_tile.tsv``.
+- The standard cells leak 5.1 uW more at TT (510.8 uW), and full-load power
+  at TT rises by 7.3 uW to 92.03 mW. The top's decap falls by 2.8 pF to
+  617.0 pF.
+
+A spare map gives, a row each, the instance, its cell, its kind, its group,
+the centre of the cell in microns and its tie net. A tile's map holds the 24
+groups of every tile, in the tile's own coordinates. Each tile holds 216
+spares and the top 729, one of each kind within 18 um of every standard cell
+of a tile and within 35 um of every standard cell of the top.
+
+A metal-only change takes a spare off its tie net, connects it to the nets
+of the fix and routes the touched nets with every other wire held. It may use
+M2 to M5 and V1 to V4 inside a tile, and M2 to M7 and V1 to V6 in the top.
+M1 and the layers below it stay as they are. A change that uses a spare flop
+connects its clock to the nearest leaf net, which must then be timed again,
+and joins it to the scan chain of its clock. The spare map is then written
+again, with the used spares marked.
+
+The chip-level timing run of Section 9 passes on the 1.3 folder at SS and FF
+with no problem, and the check of the views against the layout passes, with
+the ranges of release 1.2 to 0.01 ps.

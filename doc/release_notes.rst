@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_notes.rst : releases 1.0 to 1.2 of the Nihal-TCE macro
+.. release_notes.rst : releases 1.0 to 1.3 of the Nihal-TCE macro
 .. ==========================================================================
 
 =======================
@@ -222,5 +222,71 @@ Chip-level timing               no problem            0 problems at SS and FF
   because a swap would move the clock arrivals.
 - The swap stage times the tile's ports 25 to 29 ps below sign-off, so the
   cells on those paths keep their class.
-- Release 1.0 holds no spare cells, and neither 1.1 nor 1.2 adds any.
+- Release 1.0 holds no spare cells, and neither 1.1 nor 1.2 adds any. Release
+  1.3 closes this item.
 - The open items of releases 1.0 and 1.1 above stand for 1.2 as well.
+
+6. Release 1.3
+==============
+
+Release 1.3 places spare cells in free sites of the routed tile and top of
+release 1.2, tied off and routed, so that a later fix can be made in metal
+alone (Nihal-TCE Specification, Section 19). Each level holds groups of
+nine LVT spares (inverter, buffer, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and
+a scan flop), each with a tie cell of its own: 24 groups in each tile and 81
+in the top, 4,185 spares in the macro. No released cell moves or changes
+and no released wire changes; fill and decap are taken out only where a
+spare stands. Function, RTL, testbench, pins, outline, clock tree and scan
+chains are those of release 1.2, and the files of releases 1.0 to 1.2 still
+rebuild them unchanged. ``flow/spares/`` holds the stage, and
+``runs/spare_cells.rst`` records it with its trials and a before-and-after
+table. ``make sp-handoff`` writes ``build/handoff_1.3`` with the files of
+the 1.2 folder, both levels' built from the layouts with spares, the two
+spare maps, and a manifest that names release 1.3.
+
+6.1 Figures
+-----------
+
+The table below gives the targets of release 1.3, from its sign-off
+configurations (``signoff/tce_tile_spares.toml`` and
+``signoff/tce_spares.toml``) and from the own checks, measured in the
+development run that ``runs/spare_cells.rst`` records.
+
+==============================  =======================  =========================================
+Target                          Limit                    Measured
+==============================  =======================  =========================================
+Spares per level, every kind    plan's count             tile 216, top 729, nine kinds each
+Reach of each kind              18 um tile, 35 um top    worst 17.93 um tile, 34.10 um top (own)
+Cells moved, resized            0                        0, 0 (sign-off)
+Released nets rerouted          0                        0; the figure counts the 216 and 729 new
+                                                         tie nets (sign-off)
+Cells removed                   fill and decap under     1,411 fill (tile), 1,098 with 1,036 decap
+                                the spares               (top), listed in the plan
+Clock tree, scan chains         unchanged                520.3 / 96.9 ps SS, 328.6 / 68.8 ps FF;
+                                                         0 scan mismatches (own)
+Setup at SS                     >= 10 ps                 tile +14.5 ps (sign-off); flat +12.1 ps
+                                                         (own)
+Hold at FF                      >= 0                     tile +5.2 ps (sign-off); flat +5.7 ps
+                                                         (own)
+Leakage at TT, macro            <= 543.2 uW              510.8 uW, spares 5.1 uW (own)
+Full-load power at TT           1.2's + spares' leakage  92.0287 against 92.0214 mW, 7.3 uW over
+                                                         1.2 (missed, see 6.2)
+Idle, partial load power        <= 15%, <= 65%           9.7%, 59.7% (own)
+Sign-off power_mw               1.2's + spares' leakage  tile 4.871026 (limit 4.871056)
+Decap                           listed                   top 617.0 pF (1.2: 619.8 pF), 2.8 pF net
+                                                         taken out
+==============================  =======================  =========================================
+
+6.2 Open items and limits
+-------------------------
+
+- Full-load power at TT rises by 7.3 uW, against 5.1 uW of spare leakage as
+  measured (7.1 uW in the worst input state). The rest is switching power of
+  released nets, through their coupling to the new tie wires. Three
+  tie-offs were tried (``runs/spare_cells.rst``, Section 2), and the item
+  stands in the pending list.
+- The thinnest paths of the named control logic (14.6 to 39.4 ps) are not
+  served at the reach bound (Nihal-TCE Specification, Section 19.3).
+- The registers keep LVT and hold 45% of the leakage, and the tile's port
+  paths keep their class, as in release 1.2.
+- The open items of the earlier releases above stand for 1.3 as well.

@@ -41,6 +41,8 @@ release rebuild, run 3  sign-off        +14.6     0         +5.3                
 threshold swap, 1.2     routed          -12.2     -16.7     5.7                  0      2,781.7     leakage_recovery
 threshold swap, 1.2     sign-off        +14.6     0         +5.2                 0      2,755.4     signoff_6
 1.2 rebuild, run 7      sign-off        +14.6     0         +5.2                 0      2,755.4     signoff_7
+spare cells, 1.3        sign-off        +14.5     0         +5.2                 0      2,793.6     spare_cells
+1.3 rebuild, run 8      sign-off        +14.5     0         +5.2                 0      2,793.6     signoff_8
 ======================  ==============  ========  ========  =========  ========  =====  ==========  ===========================
 
 Area is the cell area with taps, from the stage summary, except in the
@@ -99,6 +101,8 @@ views input by input   sign-off    +36.1       0         +4.8                 0 
 threshold swap, 1.2    routed      0           0         6.1                  0      108,496.3   leakage_recovery
 threshold swap, 1.2    sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_6
 1.2 rebuild, run 7     sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_7
+spare cells, 1.3       sign-off    +13.3       0         +4.8                 0      108,625.0   spare_cells
+1.3 rebuild, run 8     sign-off    +13.3       0         +4.8                 0      108,625.0   signoff_8
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -126,4 +130,9 @@ recorded sign-off figures of the release rebuild, of the ECO and of both
 levels of release 1.2; run 6 wrote the first two again unchanged, and run 7
 (record signoff_7) all four.
 ``layout_tile.png`` is drawn by ``make pictures`` from the release rebuild's
-GDS, and ``vt_map_1.1.png`` by ``make vt-pictures`` from the 1.1 top's GDS.
+GDS, ``vt_map_1.1.png`` by ``make vt-pictures`` from the 1.1 top's GDS, and
+``layout_tile_1.3.png`` by ``make sp-pictures`` from the GDS of the tile with
+spares, which it marks in yellow. ``views_against_layout_1.3.rpt`` is the
+view check's table of the 1.3 folder, written in run 8 (record signoff_8),
+and run 8 wrote ``signoff.csv`` again with the rows of both 1.3
+configurations added.
