@@ -77,6 +77,32 @@ tce_recovery,setup_slack_ns,0.013284
 tce_recovery,synth_cells,21996
 tce_recovery,timed_endpoints,36506
 tce_recovery,wire_length_um,1.08147e+06
+tce_spares,bench_cycles,14612
+tce_spares,bench_idle_end_ns,6307.8
+tce_spares,bench_idle_start_ns,307.8
+tce_spares,bench_idle_token_duty_pct,0
+tce_spares,bench_macs_per_cycle,252.286
+tce_spares,bench_partial_end_ns,7504.7
+tce_spares,bench_partial_start_ns,309.7
+tce_spares,bench_partial_token_duty_pct,50.035
+tce_spares,bench_sparse_cycles,6111
+tce_spares,bench_sparse_efficiency_pct,99.836
+tce_spares,bench_sparse_planned_cycles,6101
+tce_spares,bench_workload_end_ns,15690.7
+tce_spares,bench_workload_start_ns,1079.7
+tce_spares,cell_area_um2,5588.25
+tce_spares,core_area_um2,169086
+tce_spares,die_area_um2,169086
+tce_spares,excepted_endpoints,268
+tce_spares,exceptions,14
+tce_spares,hold_slack_ns,0.004784
+tce_spares,max_delays_ns,1
+tce_spares,period_ns,1
+tce_spares,power_mw,243
+tce_spares,setup_slack_ns,0.013292
+tce_spares,synth_cells,21996
+tce_spares,timed_endpoints,36506
+tce_spares,wire_length_um,1.08169e+06
 tce_tile,bench_cycles,14612
 tce_tile,bench_macs_per_cycle,252.286
 tce_tile,bench_workload_end_ns,15682.7
@@ -109,3 +135,19 @@ tce_tile_recovery,setup_slack_ns,0.014621
 tce_tile_recovery,synth_cells,12194
 tce_tile_recovery,timed_endpoints,18132
 tce_tile_recovery,wire_length_um,90573.8
+tce_tile_spares,bench_cycles,14612
+tce_tile_spares,bench_macs_per_cycle,252.286
+tce_tile_spares,bench_workload_end_ns,15682.7
+tce_tile_spares,bench_workload_start_ns,1071.7
+tce_tile_spares,cell_area_um2,2793.59
+tce_tile_spares,core_area_um2,4365.25
+tce_tile_spares,die_area_um2,4661.28
+tce_tile_spares,excepted_endpoints,0
+tce_tile_spares,exceptions,2
+tce_tile_spares,hold_slack_ns,0.005191
+tce_tile_spares,period_ns,1
+tce_tile_spares,power_mw,4.87103
+tce_tile_spares,setup_slack_ns,0.014477
+tce_tile_spares,synth_cells,12194
+tce_tile_spares,timed_endpoints,18132
+tce_tile_spares,wire_length_um,90639.6
