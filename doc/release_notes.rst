@@ -249,8 +249,12 @@ spare maps, and a manifest that names release 1.3.
 
 The table below gives the targets of release 1.3, from its sign-off
 configurations (``signoff/tce_tile_spares.toml`` and
-``signoff/tce_spares.toml``) and from the own checks, measured in the
-development run that ``runs/spare_cells.rst`` records.
+``signoff/tce_spares.toml``) and from the own checks. They were measured in
+the development run that ``runs/spare_cells.rst`` records and again, equal,
+in ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+31e334b (run 8, ``runs/signoff_8.rst``), which rebuilt releases 1.0 to 1.2
+with their recorded figures and then release 1.3, with SIGNOFF PASS at all
+seven configurations.
 
 ==============================  =======================  =========================================
 Target                          Limit                    Measured
@@ -264,15 +268,16 @@ Cells removed                   fill and decap under     1,411 fill (tile), 1,09
                                 the spares               (top), listed in the plan
 Clock tree, scan chains         unchanged                520.3 / 96.9 ps SS, 328.6 / 68.8 ps FF;
                                                          0 scan mismatches (own)
-Setup at SS                     >= 10 ps                 tile +14.5 ps (sign-off); flat +12.1 ps
-                                                         (own)
-Hold at FF                      >= 0                     tile +5.2 ps (sign-off); flat +5.7 ps
-                                                         (own)
+Setup at SS                     >= 10 ps                 tile +14.5, top +13.3 ps (sign-off); flat
+                                                         +12.1 ps (own)
+Hold at FF                      >= 0                     tile +5.2, top +4.8 ps (sign-off); flat
+                                                         +5.7 ps (own)
 Leakage at TT, macro            <= 543.2 uW              510.8 uW, spares 5.1 uW (own)
 Full-load power at TT           1.2's + spares' leakage  92.0287 against 92.0214 mW, 7.3 uW over
                                                          1.2 (missed, see 6.2)
 Idle, partial load power        <= 15%, <= 65%           9.7%, 59.7% (own)
-Sign-off power_mw               1.2's + spares' leakage  tile 4.871026 (limit 4.871056)
+Sign-off power_mw               1.2's + spares' leakage  tile 4.871026 (limit 4.871056), top
+                                                         242.999536 (limit 243.000307)
 Decap                           listed                   top 617.0 pF (1.2: 619.8 pF), 2.8 pF net
                                                          taken out
 ==============================  =======================  =========================================

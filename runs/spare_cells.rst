@@ -10,7 +10,9 @@ Release 1.3 places spare groups in free sites of the routed tile and top of
 release 1.2 (Nihal-TCE Specification, Section 19). The stage is in
 ``flow/spares/``. Its figures below come from the development run on the
 layouts of run 7 (flow of commit 916608d, views and checks in the build
-folder of run 7), unless a row names another run.
+folder of run 7), unless a row names another run. Run 8, a clean rebuild of
+commit 31e334b (``runs/signoff_8.rst``), printed the same figures for
+release 1.3 and wrote the same sign-off rows.
 
 1. Plan
 =======
