@@ -108,4 +108,23 @@ whole view-check table of the 1.3 folder is ``views_against_layout_1.3.rpt``.
 4. Release runs
 ===============
 
-RELEASE_RUNS
+``signoff run signoff/tce_tile_spares.toml --release`` and ``signoff run
+signoff/tce_spares.toml --release`` ran on run 8's layouts, in its clone
+brought to commit d8ec858 (which adds the 1.3 rows of ``runs/signoff.csv``
+and changes no file that builds the design), each with its own output
+folder, at 4 and 8 threads side by side (09:24 to 09:33 and 09:24 to
+09:45). Both compared the record and ended as below.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tce_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS tce_spares: 32 passed; not applicable: antenna, rebuilt
+
+5. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit 2ce7d77 with an empty home folder
+ended with ``6 passed, 0 failed`` in 9.4 minutes; its targets include the
+lock checks of both 1.3 configurations.
