@@ -354,3 +354,72 @@ below; Section 19 holds the fixes.
 |       | the carry of the cycle count; it is  |          | ``layer_done``.                  |                                  |
 |       | the stop path from ``layer_done``.   |          |                                  |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+6. Release 1.4 plan review
+==========================
+
+The plan of the framing check on the spares (Nihal-TCE Specification,
+Sections 9.6 and 20) was reviewed against the requirements, the
+specification and the targets of release 1.4, by working cases through the
+RTL patch, the gate list, the change stage's plan and route outputs, the
+1.3 and 1.4 layouts, the kit's Liberty and the timing facts of two sign-off
+runs of the development layout. No tool was run in that review. Its findings
+and their cover are listed below; Sections 9.6 and 20 hold the fixes.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-37 | The fabric clock's leaf took a spare | High     | The buffer takes the net that    | Sign-off ``clocks`` of the 1.4   |
+|       | buffer and was routed again on other |          | feeds the leaf's buffer, and the | configuration.                   |
+|       | layers; its clock slew at TT rose    |          | leaf keeps its wiring (Section   |                                  |
+|       | from 58.0 to 63.9 ps on 74 pins,     |          | 20.3).                           |                                  |
+|       | over 60 ps.                          |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-38 | 535 released endpoints lost over 1   | Medium   | Section 20.6 states that         | ``make fr-slack-change`` on both |
+|       | ps at SS with no cause given         |          | rerouted nets change delay; the  | sign-off runs, in ``make         |
+|       | (``ahb_hrdata[2]`` 28.4 ps,          |          | record lists every loss over 1   | signoff``; release record.       |
+|       | ``reset_q`` to ``unreceived[2]``     |          | ps by its touched net. The       |                                  |
+|       | 16.8 ps, ``act_tvalid`` to           |          | router lays a net again as a     |                                  |
+|       | ``tail_slot[0]`` 5.5 ps).            |          | whole, so stub-only routes were  |                                  |
+|       |                                      |          | not made.                        |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-39 | Both resets at their minimum         | Medium   | The reset table gives the        | Testbench, both resets at one    |
+|       | lengths: ``hresetn`` ends before     |          | outcome by the time ``hresetn``  | phase only; no sweep of the      |
+|       | ``busy_h`` falls, and ``framing_h``  |          | ends (Section 9.6).              | offset (open).                   |
+|       | takes the aborted flag again,        |          |                                  |                                  |
+|       | against "cleared to 0".              |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-40 | A layer stalled by an early          | Medium   | Section 9.6 tells software to    | Testbench ``core_reset`` run     |
+|       | ``act_tlast`` and then aborted by    |          | read STATUS before it resets a   | (reset with an error taken: flag |
+|       | the core reset may read either       |          | stalled layer, and gives when    | or 0).                           |
+|       | value.                               |          | FRAMING is exact while BUSY      |                                  |
+|       |                                      |          | reads 1.                         |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-41 | The power bound took neighbours and  | Medium   | Rates are upper bounds (data     | Sign-off ``power_mw`` goal; own  |
+|       | data nets at one switch in two       |          | once a cycle, neighbours once a  | ``make fr-power-bound``.         |
+|       | cycles, a 20 ps clock slew, no clock |          | core cycle), energies at the     |                                  |
+|       | buffer energy and no leakage change; |          | measured slew, the buffer and    |                                  |
+|       | there was no ``power_mw`` goal.      |          | 0.05 uW of leakage counted:      |                                  |
+|       |                                      |          | 57.15 uW (Section 20.7); goal    |                                  |
+|       |                                      |          | added.                           |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-42 | M1 takes the landings of new V1 vias | Medium   | Section 20.5 lists M1, M7 and V6 | Sign-off ``frozen``; the         |
+|       | and M7 and V6 lose five vias of      |          | as changed masks, with the       | development run's listing with   |
+|       | rerouted nets, while the frozen      |          | shapes; the frozen table keeps   | M1, M7 and V6 frozen is in the   |
+|       | table held only M8, V7, M9 and V8.   |          | the layers that do not change    | record.                          |
+|       |                                      |          | and ``base_layers``.             |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-43 | IR drop, hold at SS and the          | Low      | Section 20.8 names the check of  | Sign-off ``ir`` and ``slack``;   |
+|       | insertion and skew over the tiles'   |          | each target.                     | own clock tree and flat timing   |
+|       | flops had no named check.            |          |                                  | checks.                          |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-44 | Figures that did not follow: the     | Low      | The table is written from the    | Section 20.2 and 20.6 against    |
+|       | remaining budget of the              |          | stage's plan file at 0.1 um; the | ``plan.tsv`` and                 |
+|       | ``act_tlast`` path, ``fr_error_n``'s |          | text is corrected.               | ``touched_nets.txt``.            |
+|       | longest connection, rounded lengths, |          |                                  |                                  |
+|       | the count of touched released nets.  |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-45 | No row for a core reset while a      | Low      | Row added: FRAMING unchanged.    | Section 9.6; testbench           |
+|       | START is pending that the core has   |          |                                  | ``core_reset`` run (start near   |
+|       | not taken.                           |          |                                  | the reset).                      |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

@@ -48,8 +48,10 @@ the scan ports have 30% of their clock's period in func mode as well.
 +-------------------+------+-------+-----------+----------+----------+------------------------------------------+
 | ``act_tvalid``    | in   | 1     | ``clk``   | 450 ps   | west     |                                          |
 +-------------------+------+-------+-----------+----------+----------+------------------------------------------+
-| ``act_tlast``     | in   | 1     | ``clk``   | 450 ps   | west     | Not used. The shape fixes the beat       |
-|                   |      |       |           |          |          | count.                                   |
+| ``act_tlast``     | in   | 1     | ``clk``   | 450 ps   | west     | From release 1.4, 1 on the layer's last  |
+|                   |      |       |           |          |          | beat and 0 on every other. A beat that   |
+|                   |      |       |           |          |          | breaks the rule sets FRAMING (Section    |
+|                   |      |       |           |          |          | 4). Releases 1.0 to 1.3 ignore it.       |
 +-------------------+------+-------+-----------+----------+----------+------------------------------------------+
 | ``act_tready``    | out  | 1     | ``clk``   | 450 ps   | west     | From a flop.                             |
 +-------------------+------+-------+-----------+----------+----------+------------------------------------------+
@@ -132,6 +134,12 @@ writes.
 | 0x004     | STATUS   | 1     | REFUSED            | R, W1C | 0        | Sticky. Set by a refused START and by a  |
 |           |          |       |                    |        |          | SHAPE write while BUSY. Writing 1 clears |
 |           |          |       |                    |        |          | it.                                      |
++-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
+| 0x004     | STATUS   | 2     | FRAMING            | R      | 0        | From release 1.4. 1 when a beat of the   |
+|           |          |       |                    |        |          | last layer carried ``act_tlast`` wrongly |
+|           |          |       |                    |        |          | (Section 4). Valid once BUSY has fallen. |
+|           |          |       |                    |        |          | Writes are ignored. Reads 0 in releases  |
+|           |          |       |                    |        |          | 1.0 to 1.3.                              |
 +-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
 | 0x008     | SHAPE    | 3:0   | HEIGHT             | RW     | none     | Input rows H, legal 1 to 15.             |
 +-----------+----------+-------+--------------------+--------+----------+------------------------------------------+
@@ -268,7 +276,14 @@ of 4).
   beat count.
 - Beats offered before a layer starts, or after its last beat, wait. They are
   taken as the first beats of the next layer.
-- ``act_tlast`` is not used, because the shape fixes the beat count.
+- From release 1.4, ``act_tlast`` must be 1 on beat B - 1, the layer's last,
+  and 0 on every other beat, where B = ceil(H x W x C / 8). It is read only on
+  beats that are taken. A taken beat that breaks the rule sets FRAMING in
+  STATUS. The layer runs on as before, with the same results, and FRAMING
+  holds until the next accepted START or ``hresetn``. It is valid once BUSY has
+  fallen after the layer. The Nihal-TCE Specification, Section 9.6, gives the
+  crossing, the latency and each reset's outcome. Releases 1.0 to 1.3 ignore
+  ``act_tlast``, since the shape fixes the beat count.
 - Any number of zero activations is legal, including an all-zero layer, whose
   results are all 0.
 
@@ -467,6 +482,11 @@ The state of the engine is cleared or kept by each reset as below.
 | NONZERO and CYCLES, from release 1.1               | Kept. A layer aborted  | Cleared to 0. A layer  |
 |                                                    | by the reset is not    | running across the     |
 |                                                    | reported               | reset is not reported  |
++----------------------------------------------------+------------------------+------------------------+
+| FRAMING, from release 1.4                          | Kept. Of a layer that  | Cleared to 0. A layer  |
+|                                                    | the reset aborts,      | running across the     |
+|                                                    | either the flag as far | reset shows its flag   |
+|                                                    | as shown or 0          | again after it         |
 +----------------------------------------------------+------------------------+------------------------+
 | Layer counts held in the core, from release 1.1    | Kept                   | Kept                   |
 +----------------------------------------------------+------------------------+------------------------+

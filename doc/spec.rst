@@ -945,6 +945,117 @@ count each row's second export apart, which dense input hides behind its
 CYCLES exactly against its own count of edges and NONZERO exactly against the
 model.
 
+9.6 Framing check
+-----------------
+
+From release 1.4 the engine reads ``act_tlast`` and reports a framing error of
+the activation stream in STATUS bit 2, FRAMING. FRAMING is read-only: a write
+to it is ignored, and REFUSED (bit 1) keeps its write-1-to-clear behaviour. No
+port is added or changed, and the layer runs as in release 1.3: a framing
+error neither stalls nor aborts it, and its results and streams are bit-exact
+as before.
+
+A layer of shape H x W x C takes B = ceil(H x W x C / 8) activation beats,
+numbered 0 to B - 1 in the order in which they are taken (Interface
+Specification, Section 4). Beat B - 1 is the layer's last. An activation beat
+is taken at an edge at which ``act_tvalid`` and ``act_tready`` are both 1, and
+only such beats are checked: ``act_tlast`` is ignored in every cycle in which
+no beat is taken. A framing error is a taken beat whose ``act_tlast`` is 1
+while it is not beat B - 1 (early), or 0 while it is beat B - 1 (late or
+missing). For a one-beat layer (H x W x C at most 8) beat 0 is the last, and
+its ``act_tlast`` must be 1.
+
+Inside ``u_feeder`` the beat is the last when at most eight activations are
+still to arrive as it is taken (``unreceived`` at most 8), which is the same
+test that lowers ``act_tready`` after the last beat. The flag ``framing`` is
+set at an edge at which a beat is taken and ``act_tlast`` equals the test
+``unreceived > 8``. It is cleared by ``layer_start``, which is the accepted
+START of the next layer, and by the core reset, and holds otherwise.
+
+The flag crosses to ``hclk`` through a two-flop synchronizer
+(``u_regfile.u_framing_sync``), which is never reset. The register file holds
+FRAMING in ``framing_h``, cleared by ``hresetn``. ``busy_seen`` is ``busy_h``
+one ``hclk`` edge later and is never reset. ``framing_h`` takes the
+synchronized flag at every edge at which ``busy_h`` and ``busy_seen`` are both
+1, and holds otherwise. The reasons are below.
+
+- ``busy_c`` rises at the ``clk`` edge E that accepts the request, and
+  ``layer_start`` is 1 in the cycle after it, so ``framing`` is cleared at edge
+  E + 1, 1 ns later. Both cross by paths bounded by 1,000 ps (Section 9.4), so
+  the clear reaches the first stage of ``u_framing_sync`` by E + 2 ns.
+  ``busy_h`` first reads 1 after an ``hclk`` edge k whose previous edge k - 1
+  took the rise into the first stage of ``u_busy_sync``, so k - 1 lies after E
+  and edge k more than 2.5 ns after E. At edge k the flag's first stage takes
+  the clear, at edge k + 1 its second stage holds it, and ``busy_seen`` first
+  reads 1 after edge k + 1. ``framing_h`` therefore first takes the flag at
+  edge k + 2, when it is that of the running layer, never that of the layer
+  before.
+- Beats are taken only while ``busy_c`` is 1, and the last beat is taken at
+  least 17 ``clk`` cycles before ``busy_c`` falls, since the flush's two exports
+  still carry 16 result beats, each taken at an edge of its own (Section 9.5).
+  The flag's last change therefore reaches ``framing_h`` while ``busy_h`` still
+  reads 1, and FRAMING holds the layer's value from then on.
+
+Reads return FRAMING as below.
+
+- Once BUSY has fallen after a layer, FRAMING holds that layer's flag until the
+  next accepted START, or until ``hresetn``.
+- A framing error shows in FRAMING at most 11 ns after the edge at which its
+  beat was taken: 1,000 ps of crossing, two synchronizer edges, one more edge
+  where the first stage resolves late, and the edge that loads ``framing_h``.
+- After an accepted START, reads return the flag of the layer before until the
+  clear by ``layer_start`` has crossed: at most 7 ``hclk`` cycles, all of them
+  with BUSY at 1. The request takes up to 1,000 ps and three ``clk`` edges to
+  reach the core control, which pulses ``layer_start`` at the next edge, and
+  ``busy_c`` then takes up to 1,000 ps and three ``hclk`` edges to be seen
+  twice. During a layer a read may therefore return the old value at its
+  start, and may see an error of the running layer before BUSY falls.
+
+Each reset alone, and a refused START, act on FRAMING as below.
+
++-------------------------------------------+--------------------------------------------------------------------+
+| Event                                     | FRAMING                                                            |
++===========================================+====================================================================+
+| ``hresetn`` alone, no layer running       | Cleared to 0, and 0 until a layer started after the reset shows a  |
+|                                           | framing error. The core's flag is kept but not shown, since        |
+|                                           | ``busy_h`` reads 0.                                                |
++-------------------------------------------+--------------------------------------------------------------------+
+| ``hresetn`` alone, a layer running        | 0 while ``hresetn`` is asserted. The layer runs to its end         |
+|                                           | (Section 9.4). If ``hresetn`` ends while the layer still runs,     |
+|                                           | FRAMING follows its flag again from the next edge, errors before   |
+|                                           | the reset included, and holds it once BUSY has fallen, so that     |
+|                                           | layer's framing is reported, unlike NONZERO and CYCLES. A layer    |
+|                                           | that ends while ``hresetn`` is still asserted is not shown, and    |
+|                                           | FRAMING reads 0.                                                   |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, no layer running or     | Unchanged. The reset clears the core's flag, and ``framing_h`` is  |
+| pending                                   | in the ``hclk`` domain and holds while ``busy_h`` reads 0.         |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, a START pending that    | Unchanged, as above. ``busy_c`` has not risen, and the request is  |
+| the core has not taken                    | discarded after the reset (DR-15).                                 |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, a layer running         | Either the aborted layer's flag as last shown, or 0. The reset     |
+|                                           | clears ``framing`` and ``busy_c`` at the same edge, and the        |
+|                                           | synchronized clear may or may not be taken before ``busy_h``       |
+|                                           | falls. It then holds until the next accepted START. Software that  |
+|                                           | finds a layer stalled reads STATUS before it resets the core:      |
+|                                           | while BUSY reads 1, FRAMING is exact from 7 ``hclk`` cycles after  |
+|                                           | the START and 11 ns after the error beat on.                       |
++-------------------------------------------+--------------------------------------------------------------------+
+| Both resets together                      | Cleared to 0 when ``hresetn`` is released after ``busy_h`` has     |
+|                                           | fallen, at most 5 ``clk`` edges, 1,000 ps and 4 ``hclk`` edges     |
+|                                           | (16 ns) after ``rst_n`` falls. A shorter ``hresetn`` ends as the   |
+|                                           | core reset alone: FRAMING may take the aborted layer's flag again. |
++-------------------------------------------+--------------------------------------------------------------------+
+| START refused, REFUSED set                | Unchanged. No request is raised, so ``layer_start`` does not come. |
++-------------------------------------------+--------------------------------------------------------------------+
+
+The synchronizer's first stage takes ``framing`` straight from its flop, as
+``u_busy_sync`` takes ``busy_c``, and the path is bounded by the crossing of
+Section 9.4, a maximum delay of 1,000 ps without clock latency and no hold
+check. The change adds no timing exception. An engine of releases 1.0 to 1.3
+ignores ``act_tlast`` and reads 0 in STATUS bit 2.
+
 10. Floorplan
 =============
 
@@ -2037,3 +2148,359 @@ sign-off's frozen table then keeps ``base_layers``. A used spare flop joins
 the scan chain of its clock by metal, between two neighbouring flops of that
 chain. The stage writes the spare map again from the database: a spare whose
 inputs left its tie net is listed as used, with the nets on its pins.
+
+20. Framing check on the spares
+===============================
+
+Release 1.4 adds the framing check of Section 9.6 to the routed top of
+release 1.3 as a metal-only change. Every cell of release 1.3 keeps its
+place, size, class and fill, and the tile keeps its 1.3 views. The gates of
+the change are spares of the 1.3 top, taken off their tie nets and wired on
+M2 to M6. The function comes as a patch of the RTL after the layer counters'
+patch of release 1.1, with a patch of the testbench beside it.
+
+20.1 RTL and gates
+------------------
+
+The RTL patch adds the flag ``framing`` to ``u_feeder``, the synchronizer
+``u_regfile.u_framing_sync``, the flops ``busy_seen`` and ``framing_h`` to
+the register file, and STATUS bit 2 to its read multiplexer. It adds five
+flops and no port.
+
+The gate change follows the patch term by term. Every spare flop is an
+``SDFHx1``, whose only output is ``QN``, so each flop is given the next
+state of its RTL register on ``D`` and holds the same value, with an
+inverter wherever the true output is needed. The released nets that the
+change reads are these:
+
++-----------------------+--------------------------------------------------------------+
+| Net                   | Meaning                                                      |
++=======================+==============================================================+
+| ``_18966_``           | ``accept``, ``act_tvalid`` and ``act_tready`` (AND2 at the   |
+|                       | beat queue).                                                 |
++-----------------------+--------------------------------------------------------------+
+| ``_26603_``           | The ready logic's comparator: while a beat is taken, 1 when  |
+|                       | bits 14 to 0 of ``unreceived`` are at most 8.                |
++-----------------------+--------------------------------------------------------------+
+| ``_26390_``           | ``unreceived[15]``, the sign.                                |
++-----------------------+--------------------------------------------------------------+
+| ``_22365_``           | ``reset`` or ``layer_start``, the feeder's clear.            |
++-----------------------+--------------------------------------------------------------+
+| ``_05698_``           | ``QN`` of ``u_busy_sync.stage[1]``, the inverse of           |
+|                       | ``busy_h``.                                                  |
++-----------------------+--------------------------------------------------------------+
+| ``net16220``          | ``hresetn`` behind its input buffer.                         |
++-----------------------+--------------------------------------------------------------+
+| ``eco__10626_``       | The inverse of the register file's read enable.              |
++-----------------------+--------------------------------------------------------------+
+| ``eco__10638_``       | ``access_index`` equal to STATUS.                            |
++-----------------------+--------------------------------------------------------------+
+| ``eco_ahb_hrdata_2_`` | Bit 2 of the read data of every other register, cut from the |
+|                       | output buffer of ``ahb_hrdata[2]``.                          |
++-----------------------+--------------------------------------------------------------+
+
+The gates are listed below. ``fr_not_more`` makes the feeder's test exact:
+with the sign bit ORed in, it equals "``unreceived`` is not above 8" in
+every state, so the next state of ``framing`` equals that of the RTL for all
+inputs, reachable or not, which the equivalence check needs. An AND-OR gate
+with both inputs of a pair joined serves as a 2-input OR, and with one pair
+left on its tie cell as a 2-input AND. A NAND2 or NOR2 with its inputs
+joined serves as an inverter where a group's inverter is taken.
+
++-----------------------+-------+---------------------------------------------------+
+| Gate                  | Kind  | Function                                          |
++=======================+=======+===================================================+
+| ``fr_tlast_buf``      | buf   | input buffer of ``act_tlast``                     |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_accept_buf``     | buf   | ``accept``, carried to the feeder control         |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_not_more``       | ao22  | ``unreceived[15]`` or ``_26603_``                 |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_mismatch``       | xor2  | ``act_tlast`` xor ``fr_not_more``                 |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_error_n``        | nand2 | not (``accept`` and ``fr_mismatch``)              |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_next``           | aoi21 | not ((not ``framing`` and ``fr_error_n``) or      |
+|                       |       | clear): the next state of ``framing``             |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_framing``        | flop  | ``u_feeder.framing`` on ``clk``                   |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_framing_c``      | inv   | ``framing``, into the synchronizer                |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_hclk_buf``       | buf   | clock of four ``hclk`` flops (Section 20.3)       |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_sync1``          | flop  | ``u_framing_sync.stage[0]``                       |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_sync1_p``        | inv   | true output of the first stage                    |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_sync2``          | flop  | ``u_framing_sync.stage[1]``                       |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_busy_h``         | inv   | ``busy_h``, the only new load of ``_05698_``      |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_busy_n``         | inv   | not ``busy_h``                                    |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_busy_seen``      | flop  | ``busy_seen``                                     |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_fresh``          | nor2  | ``busy_h`` and ``busy_seen``                      |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_stale``          | inv   | not ``fr_fresh``                                  |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_hold_n``         | ao22  | the inverse of ``framing_h``'s multiplexer        |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_hold``           | inv   | the multiplexer's output                          |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_framing_h_next`` | ao22  | ``hresetn`` and ``fr_hold``, one pair tied low    |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_framing_h``      | flop  | ``framing_h``                                     |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_read``           | nor2  | ``framing_h`` and the read enable                 |
++-----------------------+-------+---------------------------------------------------+
+| ``fr_read_data``      | ao22  | STATUS select and ``fr_read``, or the released    |
+|                       |       | bit 2: drives the output buffer of                |
+|                       |       | ``ahb_hrdata[2]``                                 |
++-----------------------+-------+---------------------------------------------------+
+
+The proof is sign-off's ``equiv`` check of the final netlist against the
+resynthesized patched RTL, register by register. The testbench patch runs on
+the RTL, and the planted faults and mutants of the new lines on the RTL too.
+
+20.2 Spares used
+----------------
+
+Each gate takes the spare of its kind that gives the least wire over all the
+change's nets: to the nearest pin of a released net, over the half perimeter
+of a new net, and from a flop to the nearest released flop of its clock. The
+gates of ``framing`` are held to group ``spare_g008``, 17 um from the
+comparator and 3 um from the clear, and the gates of the register file to
+the groups around it. The stage writes the choice to its plan file, and the
+table below gives it with the longest connection of each gate and its delay
+by the method of Section 19.3.
+
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| Gate                  | Spare                 | At (um)     | Longest connection       | d(L) (ps) |
++=======================+=======================+=============+==========================+===========+
+| ``fr_tlast_buf``      | ``spare_g007_buf``    | 32.0, 289.6 | ``fr_tlast``, 210.4      | 347.8     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_accept_buf``     | ``spare_g005_buf``    | 26.9, 194.3 | ``fr_accept``, 120.8     | 169.4     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_not_more``       | ``spare_g008_ao22``   | 49.1, 96.5  | ``_26390_``, 18.3        | 20.4      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_mismatch``       | ``spare_g008_xor2``   | 49.1, 96.2  | ``fr_tlast``, 210.4      | 347.8     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_error_n``        | ``spare_g008_nand2``  | 49.1, 95.7  | ``fr_accept``, 120.8     | 169.4     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_next``           | ``spare_g008_aoi21``  | 49.1, 96.0  | ``_22365_``, 3.3         | 3.5       |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_framing``        | ``spare_g008_flop``   | 49.1, 97.3  | clock leaf, 10.4         | 11.4      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_framing_c``      | ``spare_g008_inv``    | 49.1, 95.4  | ``fr_framing_c``, 29.7   | 34.0      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_hclk_buf``       | ``spare_g002_buf``    | 20.5, 94.4  | ``fr_hclk``, 105.0       | 142.6     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_sync1``          | ``spare_g002_flop``   | 20.0, 94.9  | ``fr_hclk``, 105.0       | 142.6     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_sync1_p``        | ``spare_g002_inv``    | 20.0, 94.1  | ``fr_sync1_p``, 35.8     | 41.7      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_sync2``          | ``spare_g079_flop``   | 0.9, 77.4   | ``fr_hclk``, 105.0       | 142.6     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_busy_h``         | ``spare_g002_nand2``  | 20.5, 93.8  | ``fr_busy_h``, 54.6      | 66.4      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_busy_n``         | ``spare_g001_nor2``   | 10.2, 51.2  | ``fr_busy_h``, 54.6      | 66.4      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_busy_seen``      | ``spare_g001_flop``   | 10.2, 49.5  | ``fr_hclk``, 105.0       | 142.6     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_fresh``          | ``spare_g079_nor2``   | 0.7, 75.5   | ``fr_busy_seen_n``, 35.5 | 41.3      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_stale``          | ``spare_g079_inv``    | 0.7, 75.2   | ``fr_fresh``, 1.4        | 1.5       |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_hold_n``         | ``spare_g079_ao22``   | 0.7, 76.5   | ``fr_framing_h_n``, 78.3 | 100.5     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_hold``           | ``spare_g079_nand2``  | 1.5, 76.3   | ``fr_hold``, 76.7        | 98.1      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_framing_h_next`` | ``spare_g003_ao22``   | 29.0, 125.4 | ``fr_hold``, 76.7        | 98.1      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_framing_h``      | ``spare_g003_flop``   | 29.0, 126.5 | ``fr_hclk``, 105.0       | 142.6     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_read``           | ``spare_g002_nor2``   | 19.9, 93.0  | ``fr_framing_h_n``, 78.3 | 100.5     |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+| ``fr_read_data``      | ``spare_g002_ao22``   | 20.7, 93.0  | ``fr_read_data``, 21.0   | 23.6      |
++-----------------------+-----------------------+-------------+--------------------------+-----------+
+
+Three connections lie beyond the top's reach bound of 35 um, and the plan
+gives their figures rather than a closer spare, because none exists:
+
+- ``act_tlast`` enters at y = 289.5 um on the west edge, 190 um above the
+  feeder control. Its input buffer stands 32.0 um from the pin, and the
+  210.4 um from there to ``fr_mismatch`` cost 347.8 ps by the method, with
+  the weakest driver of the mix. The port's budget leaves 520 ps after its
+  450 ps input delay and the 30 ps of uncertainty. With 37.0 ps to the
+  buffer and planning delays of 18 ps for the buffer, 24 ps for the XOR,
+  12 ps for the NAND2, 16 ps for the AOI21 and 20 ps of setup, about 45 ps
+  remain by the method, which takes the weakest driver for the buffer's
+  wire.
+- ``accept`` exists only at the beat queue, near the port, 100 um above the
+  comparator and the clear. A spare buffer 11 um from its wire takes it, so
+  that the released net carries one pin more and no long wire, and drives
+  the 120.8 um to ``fr_error_n`` (169.4 ps by the method). The paths from
+  ``act_tvalid`` into the feeder are the thin ones of Section 19.1 (27.7 ps
+  to ``second_mask[2]`` in run 8), and a direct branch of 110 um on
+  ``accept`` took 38 ps from them in a trial. With the buffer the path to
+  ``second_mask[2]`` loses less than 1 ps, and the worst loss from
+  ``act_tvalid`` is 5.5 ps, to ``tail_slot[0]``, which keeps 181.5 ps.
+- The fabric clock's flops of the register file lie within 35 um of group
+  ``spare_g002`` alone, which holds one flop. The other three ``hclk``
+  spare flops lie in groups ``spare_g079``, ``spare_g001`` and ``spare_g003``,
+  20 to 44 um from the nearest released ``hclk`` flop, on paths of 2.5 ns.
+
+The new paths of the core clock end at ``fr_framing``'s ``D``. The worst at
+SS comes from ``act_tvalid`` through the accept buffer, and the worst at FF
+from the same port; the figures of the release run stand in Section 20.8.
+Every ``hclk`` path of the change has over 2 ns, the crossing into
+``fr_sync1`` is bounded by the 1,000 ps of Section 9.4, and the read path
+to ``ahb_hrdata[2]`` keeps over 450 ps.
+
+20.3 Clock
+----------
+
+``fr_framing`` takes ``clknet_leaf_32_clk``, the leaf of the nearest flop of
+the core clock (``u_loader.wbus_slot[1]``, 10.4 um away). The leaf gains one
+clock pin (0.49 fF) and 11 um of wire, on its 16 pins and 15 um. Its other
+sinks arrive up to 3.0 ps later at SS and 1.6 ps at FF, and no other sink of
+the core clock moves.
+
+The four ``hclk`` flops do not hang on the fabric clock's leaf. That leaf,
+``clknet_leaf_0_hclk``, carries all 126 flops of the register file on 112 um
+of wire, and the four spares lie 4 to 44 um from its nearest sink. Two
+trials showed the cost of a connection to it:
+
+- Stubs from the leaf to the four flops doubled its wire, delayed its sinks
+  by 17 ps at FF and broke hold from ``ahb_haddr[4]`` into
+  ``access_index[2]`` by 5.3 ps.
+- A spare buffer on the leaf, driving the four flops, left hold met, but the
+  router laid the rerouted leaf on other layers, and its clock slew at TT
+  rose from 58.0 to 63.9 ps on 74 pins, over the limit of 60 ps. The new
+  flops also arrived 65 ps after the leaf's.
+
+The spare buffer ``fr_hclk_buf`` therefore takes the net that feeds the
+leaf's buffer, ``clknet_0_hclk``, 10.3 um from it, and drives the four flops
+on a leaf of their own (``fr_hclk``, 105 um), beside the released leaf. The
+leaf keeps its wiring and its slew. The feeding net gains the buffer's input
+pin and is routed again, so every sink of the released leaf arrives 3.6 ps
+later at SS and 3.4 ps at FF. The new leaf arrives 95 to 99 ps at SS and 55
+to 59 ps at FF, at most 5.3 ps after the latest sink of the released leaf
+(88 to 94 ps at SS and 55 to 58 ps at FF once moved), so the fabric clock's
+spread at the top grows from 5.7 to 11.0 ps at SS and from 6.2 to 7.4 ps at
+FF.
+
+The core clock's spread at the top stays at 29.3 ps at SS and 24.4 ps at FF,
+with the new flop inside it. The own clock tree check of the release gives
+insertion and skew over the tiles' flops too (Section 20.8).
+
+20.4 Scan
+---------
+
+Each new flop joins the chain of its clock between two neighbouring flops,
+at the link that adds the least wire among those whose net feeds the next
+scan input alone, so that no functional net carries a scan wire. The two
+stages of the synchronizer go in together, first stage first, and no link
+after a first stage is cut.
+
+- ``fr_framing`` joins chain 3 (``clk``) between
+  ``g_bank[9].u_bank.hold[15]`` and ``u_counters.cycle_count[28]``.
+- ``fr_framing_h``, ``fr_busy_seen``, ``fr_sync1`` and ``fr_sync2`` join
+  chain 19 (``hclk``), in that order, between ``u_regfile.shape_columns[3]``
+  and ``u_regfile.taken_cycles[5]``.
+
+Chain 3 grows by one flop and chain 19 by four. The longest chain holds 309
+flops, within 320. No flop stays outside the chains. The stage writes the
+new order as the chain file of release 1.4, which the shift simulation of
+the hand-off netlist reads, and the hand-off's netlist and timing views
+carry the new links.
+
+20.5 Layers
+-----------
+
+The touched nets are routed on M2 to M6, with V1 to V5. M6 is needed because
+the ``act_tlast`` pin is drawn on M6, and clock nets are routed on M4 to M6,
+as the released tree was on M4 and above. Every new V1 via lands on a cell
+pin on M1, so the M1 mask takes the vias' landings, and no M1 wire is drawn.
+Five rerouted released nets (``_18966_``, ``eco_ahb_hrdata_2_``,
+``net16220``, ``net21139`` and ``net685``) had one V6 via each with its M7
+landing, which the new routes no longer use, so M7 and V6 lose those shapes
+and gain none. M8, M9, V7 and V8 keep every shape, and sign-off's frozen
+table holds them with ``base_layers``. The masks of M1 to M7 and V1 to V6
+change from release 1.3, the base layers do not.
+
+20.6 Touched nets
+-----------------
+
+The stage reroutes 43 nets: the 23 new nets, the ``act_tlast`` port net,
+the tie net that keeps two inputs of ``fr_framing_h_next``, and 18 released
+nets that gain or lose a pin. These are the eight nets that the gates read
+(Section 20.1), the two clock nets of Section 20.3, the five scan enable
+nets that the new flops take, the two scan links that they cut, and
+``eco_ahb_hrdata_2_``. A rerouted net keeps none of its old wiring: the
+router lays it again as a whole, in a session that holds every other net as
+special wiring, as in Section 19.5. ``nets_rerouted`` has the goal of 43.
+
+Rerouting a released net with a new pin changes its delay to its other
+loads, so released paths through those nets lose slack. The worst setup
+slack of the top stays that of release 1.3, and the release record lists
+every endpoint that loses more than 1 ps at SS, by its touched net.
+
+20.7 Power
+----------
+
+The change's share of power at TT is bounded from the extraction of the
+routed top before and after the change. Each touched net adds its extra
+capacitance, with 0.6 fF for each spare input on it, switched at VDD = 0.7 V.
+The rates are upper bounds, not expected activity:
+
+- clock nets switch twice a cycle (``clknet_leaf_32_clk`` at 1 GHz,
+  ``clknet_0_hclk`` and ``fr_hclk`` at 400 MHz);
+- data nets switch at most once a cycle of their clock;
+- the released wires beside every new one switch half of its capacitance,
+  as coupling, once a core cycle; release 1.3's bound left this out and was
+  missed by 2.2 uW;
+- each spare flop and the clock buffer add 1.6 and 1.2 fJ of internal energy
+  a cycle (Liberty, ``SDFHx1`` clock pin and ``BUFx2``, at the new leaf's
+  slew of about 60 ps, rounded up);
+- the used spares may leak 0.05 uW more than when tied off, 23 spares at no
+  more than the group's 15.26 nW over nine.
+
+Scan enable nets and tie nets hold in function and add only their coupling.
+The bound comes to 57.15 uW. The ``act_tlast`` wire and buffer take 10.7 uW
+of it, the accept buffer's wire 5.1 uW, and the clock nets with the clocked
+spares 11.3 uW.
+
++-------------------------------+------------------+-----------------+
+| Figure                        | Release 1.3      | Bound of 1.4    |
++===============================+==================+=================+
+| Full-load power at TT (own)   | 92.0287 mW       | 92.0859 mW      |
++-------------------------------+------------------+-----------------+
+| Sign-off ``power_mw``         | 242.999536 mW    | 243.056686 mW   |
++-------------------------------+------------------+-----------------+
+
+20.8 Fit and checks
+-------------------
+
+Every gate finds a spare of its kind, and no route needs a layer outside
+Section 19.7. The function is not cut. The sign-off configuration of
+release 1.4, ``tce_framing``, includes the top's limits, takes the
+resynthesized patched RTL as ``files.synth``, reads the tile's 1.3 views,
+starts its frozen table at the routed 1.3 top, and holds the goals above.
+It lists the new synchronizer under its crossings, by the name of its first
+stage's source in the layout (``spare_g008_flop``), and ``act_tlast`` is no
+longer an unread input.
+
+Each target is checked as below.
+
+- Setup at SS and hold at SS and FF, in both modes, and static IR drop:
+  sign-off's ``slack`` and ``ir``, and the own flat timing check.
+- Clock insertion and skew at SS and FF, with the tiles' flops: the own clock
+  tree check, against 595 ps and 100 ps. Clock slew: sign-off's ``clocks``.
+- Released paths that lose slack: the own comparison of the sign-off timing
+  facts of releases 1.3 and 1.4, endpoint by endpoint.
+- Scan: the shift simulation of the hand-off netlist on the new chain file.
+- Power: the own full-load run against the first bound above, and sign-off's
+  ``power_mw`` against the second.
