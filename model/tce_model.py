@@ -216,3 +216,41 @@ def cycles_lower_bound(activations, group):
 def cycles_register(cycles):
     """CYCLES as read for a layer of the given length: it stops at all ones."""
     return min(int(cycles), CYCLES_SATURATED)
+
+
+# -----------------------------------------------------------------------------
+# Framing check, release 1.4
+# -----------------------------------------------------------------------------
+def beat_count(rows, columns, channels):
+    """Activation beats of a layer, B = ceil(H x W x C / 8)."""
+    check_shape(rows, columns, channels)
+    return -(-(rows * columns * channels) // ACTIVATIONS_PER_BEAT)
+
+
+def framing_error(rows, columns, channels, tlast):
+    """FRAMING of a layer, from act_tlast on each beat that it took, in order.
+
+    Beat B - 1 is the layer's last and must carry act_tlast, and no other beat
+    may. Beats that were not taken carry no flag. A layer cut by the core
+    reset took fewer than B beats, and only those are judged.
+    """
+    beats = beat_count(rows, columns, channels)
+    flags = [bool(flag) for flag in tlast]
+    if len(flags) > beats:
+        raise ValueError(f"{len(flags)} beats taken by a layer of {beats}")
+    return any(flag != (beat == beats - 1) for beat, flag in enumerate(flags))
+
+
+def stream_framing(shapes, tlast):
+    """FRAMING of each layer of a stream of taken beats, shared out B beats to each layer in turn."""
+    flags = [bool(flag) for flag in tlast]
+    errors = []
+    for rows, columns, channels in shapes:
+        beats = beat_count(rows, columns, channels)
+        if len(flags) < beats:
+            raise ValueError(f"the stream ends within a layer of {beats} beats")
+        errors.append(framing_error(rows, columns, channels, flags[:beats]))
+        flags = flags[beats:]
+    if flags:
+        raise ValueError(f"{len(flags)} beats left over after the last layer")
+    return errors

@@ -145,5 +145,52 @@ class LayerCounters(unittest.TestCase):
         self.assertLessEqual(bound, self.SPARSE_CYCLES)
 
 
+class Framing(unittest.TestCase):
+    """FRAMING from act_tlast on the taken beats, release 1.4."""
+
+    def test_beat_count(self):
+        self.assertEqual(tce_model.beat_count(1, 1, 1), 1)
+        self.assertEqual(tce_model.beat_count(1, 1, 8), 1)
+        self.assertEqual(tce_model.beat_count(1, 1, 9), 2)
+        self.assertEqual(tce_model.beat_count(2, 2, 8), 4)
+        self.assertEqual(tce_model.beat_count(15, 15, 1), 29)
+        self.assertEqual(tce_model.beat_count(15, 15, 64), 1800)
+
+    def test_correct(self):
+        self.assertFalse(tce_model.framing_error(2, 2, 8, [0, 0, 0, 1]))
+        self.assertFalse(tce_model.framing_error(15, 15, 1, [0] * 28 + [1]))
+
+    def test_early(self):
+        self.assertTrue(tce_model.framing_error(2, 2, 8, [0, 1, 0, 1]))
+        self.assertTrue(tce_model.framing_error(2, 2, 8, [1, 0, 0, 1]))
+        self.assertTrue(tce_model.framing_error(15, 15, 1, [0] * 27 + [1, 1]))
+        self.assertTrue(tce_model.framing_error(1, 15, 3, [1, 0, 0, 0, 0, 0]))
+
+    def test_missing(self):
+        self.assertTrue(tce_model.framing_error(2, 2, 8, [0, 0, 0, 0]))
+        self.assertTrue(tce_model.framing_error(1, 1, 9, [0, 0]))
+        self.assertFalse(tce_model.framing_error(1, 1, 9, [0, 1]))
+
+    def test_one_beat(self):
+        for channels in (1, 8):
+            self.assertFalse(tce_model.framing_error(1, 1, channels, [1]))
+            self.assertTrue(tce_model.framing_error(1, 1, channels, [0]))
+
+    def test_cut_layer(self):
+        # beats that the core reset kept from the layer are not judged
+        self.assertFalse(tce_model.framing_error(2, 2, 8, [0, 0]))
+        self.assertTrue(tce_model.framing_error(2, 2, 8, [0, 1]))
+        self.assertFalse(tce_model.framing_error(2, 2, 8, []))
+        with self.assertRaises(ValueError):
+            tce_model.framing_error(2, 2, 8, [0, 0, 0, 1, 0])
+
+    def test_late(self):
+        # act_tlast one beat late lands on the next layer's first beat
+        self.assertEqual(tce_model.stream_framing([(2, 2, 8), (1, 1, 1)], [0, 0, 0, 0, 1]), [True, False])
+        self.assertEqual(tce_model.stream_framing([(2, 2, 20), (2, 2, 8)], [0] * 10 + [1, 0, 0, 1]), [True, True])
+        with self.assertRaises(ValueError):
+            tce_model.stream_framing([(2, 2, 8)], [0, 0, 0, 1, 1])
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,0 +1,14 @@
+deliberate test bug: framing_h follows the synchronized flag as soon as busy_h rises, before
+the clear of layer_start has crossed, and can show the core's old flag
+
+--- a/build/tce_framing/src/rtl/tce_regfile.sv
++++ b/build/tce_framing/src/rtl/tce_regfile.sv
+@@ -254,7 +254,7 @@
+   always_ff @(posedge hclk) begin
+     if (!hresetn) begin
+       framing_h <= 1'b0;
+-    end else if (busy_h & busy_seen) begin
++    end else if (busy_h) begin
+       framing_h <= framing_s;
+     end
+   end

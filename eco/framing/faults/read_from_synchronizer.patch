@@ -1,0 +1,14 @@
+deliberate test bug: STATUS bit 2 reads the synchronizer rather than framing_h, so it shows
+the core's flag after hresetn and the next layer's clear while BUSY
+
+--- a/build/tce_framing/src/rtl/tce_regfile.sv
++++ b/build/tce_framing/src/rtl/tce_regfile.sv
+@@ -270,7 +270,7 @@
+     ahb_hrdata = '0;
+     if (read_enable) begin
+       case (access_index)
+-        INDEX_STATUS: ahb_hrdata[2:0] = {framing_h, refused, busy};
++        INDEX_STATUS: ahb_hrdata[2:0] = {framing_s, refused, busy};
+         INDEX_SHAPE: begin
+           ahb_hrdata[3:0]   = shape_rows;
+           ahb_hrdata[11:8]  = shape_columns;

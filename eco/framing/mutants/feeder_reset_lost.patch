@@ -1,0 +1,14 @@
+mutant: reset stuck at 0, the lost reset of the flag,
+in the feeder, the clear of the flag framing
+
+--- a/build/tce_framing/src/rtl/tce_feeder.sv
++++ b/build/tce_framing/src/rtl/tce_feeder.sv
+@@ -456,7 +456,7 @@
+   assign framing_error = accept & (act_tlast == more_after_beat);
+ 
+   always_ff @(posedge clk) begin
+-    if (reset | layer_start) begin
++    if (layer_start) begin
+       framing <= 1'b0;
+     end else if (framing_error) begin
+       framing <= 1'b1;
