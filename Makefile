@@ -32,6 +32,9 @@ help:
 	@echo "sp:   sp-tile sp-tile-views sp-tile-signoff sp-top sp-top-views sp-top-signoff sp-reach sp-reach-bad"
 	@echo "      sp-scan-sim sp-checks sp-leakage sp-handoff sp-handoff-check sp-chip-timing sp-pictures"
 	@echo "      ci-spares (release 1.3)"
+	@echo "fr:   fr-src fr-synth fr-layout fr-top fr-views fr-signoff fr-reach fr-scan-sim fr-checks fr-leakage"
+	@echo "      fr-power-share fr-power-bound fr-handoff fr-handoff-check fr-chip-timing fr-pictures fr-mutants"
+	@echo "      ci-framing (release 1.4)"
 
 include tools/tools.mk
 
@@ -102,6 +105,7 @@ CI_TARGETS := ci-function
 include $(sort $(wildcard flow/*/block.mk))
 include flow/handoff.mk
 include flow/spares/spares.mk
+include flow/tce_framing/release.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
@@ -153,7 +157,8 @@ ci:
 # before the top reads its report, and the own checks, the hand-off folder
 # with its checks and the layout pictures follow. Release 1.1, the ECO on
 # the routed top, then goes through the same steps, and so do release 1.2,
-# the threshold swap, and release 1.3, the spare cells. Give
+# the threshold swap, release 1.3, the spare cells, and release 1.4, the
+# framing check on those spares. Give
 # SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -162,7 +167,7 @@ signoff:
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
 	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
 	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-handoff vt-handoff-check vt-chip-timing \
-	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff-beside-sp sp-top-signoff-beside-own; do \
+	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff-beside-sp sp-fr-signoff-beside-own fr-slack-change; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -6,10 +6,13 @@ as NAME=RRGGBB, each filled solid. Run with klayout -zz -r, with the
 settings in the environment: GDS, LYP, SHOW, OUT, WIDTH, HEIGHT, and
 optionally WINDOW as x1,y1,x2,y2 in microns to draw that area alone.
 MARKS names a spare map whose cells are drawn as squares of MARK_UM
-microns in MARK_COLOR, with the layout's text labels left out.
+microns in MARK_COLOR, with the layout's text labels left out. WIRES_DEF
+and WIRES_NETS name a routed DEF and a list of nets whose wires are drawn
+over the layout in WIRE_COLOR.
 """
 
 import os
+import re
 import sys
 
 import pya
@@ -98,6 +101,52 @@ if os.environ.get("MARKS"):
     view.set_config("cell-box-visible", "false")
     view.set_config("ghost-cells-visible", "false")
     print(f"marked {count} spare cells")
+
+
+
+def def_wires(path, names):
+    """Segments of the named nets' routes in a DEF, in microns."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    body = text[text.index("\nNETS "):text.index("END NETS")]
+    segments = []
+    found = set()
+    for block in body.split(";"):
+        head = block.split()
+        if len(head) < 2 or head[0] != "-" or head[1].replace("\\", "") not in names:
+            continue
+        found.add(head[1].replace("\\", ""))
+        for route in re.split(r"\b(?:ROUTED|NEW)\b", block)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x) / units,
+                               last[1] if y == "*" else float(y) / units))
+            segments.extend(zip(points, points[1:]))
+    return segments, found
+
+
+if os.environ.get("WIRES_DEF"):
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    wires = layout.layer(1001, 0)
+    names = {line.strip() for line in open(os.environ["WIRES_NETS"]) if line.strip()}
+    segments, found = def_wires(os.environ["WIRES_DEF"], names)
+    if found != names:
+        print(f"ERROR nets without wires in {os.environ['WIRES_DEF']}: {' '.join(sorted(names - found))}")
+        sys.exit(1)
+    half = 0.6
+    for (x1, y1), (x2, y2) in segments:
+        top.shapes(wires).insert(pya.DBox(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half,
+                                          max(y1, y2) + half))
+    node = pya.LayerPropertiesNode()
+    node.source = "1001/0@1"
+    node.name = "touched nets"
+    node.fill_color = int(os.environ.get("WIRE_COLOR", "ffffff"), 16)
+    node.frame_color = node.fill_color
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    print(f"drew {len(segments)} wire segments of {len(found)} nets")
 
 view.set_config("background-color", "#000000")
 if window is None:

@@ -214,7 +214,8 @@ sp-reach-bad: $(SP_TILE)/spare_map_tce_tile.tsv $(SP_TOP)/spare_map_tce.tsv
 # they are built beside the sign-off of the 1.2 top. The 1.3 top's sign-off
 # runs beside the own checks of release 1.3, which read only the layouts.
 # Each sign-off starts once make has built its inputs, and runs outside make,
-# so that no two makes judge the same stamps at once.
+# so that no two makes judge the same stamps at once. SP_BESIDE_LAYOUTS
+# names the layouts of later releases that are built in the same window.
 .PHONY: sp-layouts vt-top-signoff-beside-sp sp-own sp-top-signoff-beside-own
 
 SP_OWN := sp-reach sp-reach-bad sp-scan-sim sp-checks sp-leakage sp-handoff sp-handoff-check sp-chip-timing \
@@ -228,7 +229,7 @@ beside = ( $(1) ) > $(2) 2>&1 & signoff=$$!; \
     wait $$signoff; verdict=$$?; cat $(2); test $$made -eq 0 -a $$verdict -eq 0
 
 sp-layouts:
-	$(MAKE) --no-print-directory -k sp-tile-views sp-tile-signoff sp-top-views sp-tile sp-top
+	$(MAKE) --no-print-directory -k sp-tile-views sp-tile-signoff sp-top-views sp-tile sp-top $(SP_BESIDE_LAYOUTS)
 
 vt-top-signoff-beside-sp: $(VT_TOP)/6_final.gds $(VT_TOP_VIEWS) $(VT_TILE_VIEWS)
 	@test -f $(VT_TILE)/signoff_full/report.json || { echo "run make vt-tile-signoff first"; exit 1; }
