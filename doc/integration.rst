@@ -634,3 +634,46 @@ again, with the used spares marked.
 The chip-level timing run of Section 9 passes on the 1.3 folder at SS and FF
 with no problem, and the check of the views against the layout passes, with
 the ranges of release 1.2 to 0.01 ps.
+
+13. Release 1.4
+===============
+
+Release 1.4 adds the framing check on ``act_tlast`` (Nihal-TCE
+Specification, Section 9.6) as a metal-only change on the spares of the 1.3
+top (Section 20). The items below are unchanged from release 1.3.
+
+- Ports, pin shapes, pin order, outline, LEF and supply pins of both levels.
+- Every cell of both levels, its place, size and class, and the fill: the
+  base layers of release 1.3 stand.
+- The tile and all its views, which the 1.4 hand-off takes from release 1.3.
+- Modes, clocks, resets and the constraints of Section 8.2. No timing
+  exception is added.
+
+The items below change.
+
+- ``act_tlast`` is read. The chip must drive it 1 on the last activation
+  beat of each layer, beat ceil(H x W x C / 8) - 1, and 0 on every other
+  beat; it is read only on beats that are taken. An engine of releases 1.0
+  to 1.3 ignored the input, so a chip that tied it low worked there and
+  now sets FRAMING on every layer, with results unchanged.
+- STATUS bit 2 is FRAMING, read-only (Interface Specification, Section 2.1).
+  It holds the last layer's framing once BUSY has fallen.
+- The top's timing views have setup and hold arcs from ``act_tlast`` to
+  ``clk`` (setup slack 216 ps at SS, hold 89 ps at FF in the check of the
+  views against the layout).
+- The masks of M1 (landings of new V1 vias), M2 to M6 and V1 to V5 change,
+  and M7 and V6 lose five vias each. M8, M9, V7 and V8 and the base layers
+  are as in release 1.3.
+- Chain 3 of the core clock grows by one flop and chain 19 of the fabric
+  clock by four; the longest chain still holds 309 flops. The scan ports
+  are unchanged.
+- 23 of the top's 729 spares are used; the spare map of the top marks them,
+  with the nets on their pins. The tile's 216 spares a tile are all left.
+- Full-load power at TT rises by 9.7 uW to 92.038 mW; leakage is unchanged.
+
+The hand-off folder is ``build/handoff_1.4`` (``make fr-handoff``), with the
+tile's 1.3 views, the top's 1.4 views, both spare maps and a manifest that
+names release 1.4 and its commit. The check of the views against the layout
+passes, and the chip-level timing run of Section 9 reports no problem at SS
+and FF.
+

@@ -484,9 +484,9 @@ The state of the engine is cleared or kept by each reset as below.
 |                                                    | reported               | reset is not reported  |
 +----------------------------------------------------+------------------------+------------------------+
 | FRAMING, from release 1.4                          | Kept. Of a layer that  | Cleared to 0. A layer  |
-|                                                    | the reset aborts,      | running across the     |
-|                                                    | either the flag as far | reset shows its flag   |
-|                                                    | as shown or 0          | again after it         |
+|                                                    | the reset aborts,      | still running when the |
+|                                                    | either the flag as far | reset ends shows its   |
+|                                                    | as shown or 0          | flag again             |
 +----------------------------------------------------+------------------------+------------------------+
 | Layer counts held in the core, from release 1.1    | Kept                   | Kept                   |
 +----------------------------------------------------+------------------------+------------------------+

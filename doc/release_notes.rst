@@ -295,3 +295,62 @@ Decap                           listed                   top 617.0 pF (1.2: 619.
 - The registers keep LVT and hold 45% of the leakage, and the tile's port
   paths keep their class, as in release 1.2.
 - The open items of the earlier releases above stand for 1.3 as well.
+
+7. Release 1.4
+==============
+
+Release 1.4 adds the framing check: the engine reads ``act_tlast`` and sets
+STATUS bit 2, FRAMING, when a taken activation beat's ``act_tlast``
+disagrees with the layer's beat count (Nihal-TCE Specification, Section
+9.6). The layer runs on unchanged. The change is made in metal alone on 23
+spares of the routed 1.3 top: every cell of release 1.3 keeps its place,
+size, class and fill, and the tile keeps its 1.3 views (Section 20). The RTL
+and testbench changes are patches in ``eco/framing/``, applied after the
+1.1 patches to a copy, and the stage is in ``flow/tce_framing/``;
+``runs/framing_change.rst`` records it. The limit of release 1.3 "no trial
+metal-only change" is closed.
+
+7.1 Figures
+-----------
+
+The table gives the targets of release 1.4, from its sign-off configuration
+(``signoff/tce_framing.toml``) and the own checks, in the development run
+that ``runs/framing_change.rst`` records.
+
+==============================  =======================  =========================================
+Target                          Limit                    Measured
+==============================  =======================  =========================================
+Equivalence                     pass                     ``equiv`` against the resynthesized
+                                                         patched RTL passes (sign-off)
+Frozen from 1.3                 held                     ports, pins, pin order, outline, base
+                                                         layers, M8, V7, M9, V8 (sign-off)
+Cells added, removed, moved,    0 each                   0, 0, 0, 0 (sign-off goals)
+resized
+Nets rerouted                   plan's count             see ``runs/framing_change.rst``
+Setup at SS                     >= 10 ps                 top +13.3 ps (sign-off), flat +10.9 ps
+                                                         (own)
+Hold at FF and SS               >= 0                     top +4.8 and +15.5 ps (sign-off), flat
+                                                         +5.7 and +17.5 ps (own)
+Clock insertion, skew           <= 595 ps, <= 100 ps     520.3 / 96.7 ps SS, 328.6 / 68.8 ps FF
+                                                         (own)
+Scan                            <= 320 flops             longest chain 309; 0 shift mismatches
+Full-load power at TT           1.3's + 57.15 uW share   92.0384 mW (+9.7 uW) (own)
+Idle, partial load power        <= 15%, <= 65%           9.7%, 59.7% (own)
+Views against layout, chip      pass                     pass; ``act_tlast`` arcs present
+timing
+Function                        pass                     12 runs pass; 10 faults fail their runs;
+                                                         62 of 64 mutants caught, 2 argued
+==============================  =======================  =========================================
+
+7.2 Open items and limits
+-------------------------
+
+- The router lays each touched net again as a whole, so 413 released
+  endpoints lose more than 1 ps of setup at SS (28.9 ps at most, on the
+  read data), all explained by cause in the record, and M7 and V6 lose
+  five vias.
+- Both resets at once are tested at one phase only, and a layer that ends
+  while ``hresetn`` is asserted is not shown (Section 9.6).
+- The reach bound of Section 19.3 no longer holds around the used groups.
+- The open items of the earlier releases stand for 1.4 as well.
+
