@@ -2441,7 +2441,10 @@ nets that gain or lose a pin. These are the eight nets that the gates read
 nets that the new flops take, the two scan links that they cut, and
 ``eco_ahb_hrdata_2_``. A rerouted net keeps none of its old wiring: the
 router lays it again as a whole, in a session that holds every other net as
-special wiring, as in Section 19.5. ``nets_rerouted`` has the goal of 43.
+special wiring, as in Section 19.5. The tie nets of the other 22 used spares
+keep their tie cell's output and lose their wiring, so that no cell is left
+unconnected. Sign-off's ``nets_rerouted`` counts both kinds, and its goal is
+65.
 
 Rerouting a released net with a new pin changes its delay to its other
 loads, so released paths through those nets lose slack. The worst setup

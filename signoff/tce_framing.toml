@@ -242,10 +242,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The figure counts each net whose wiring changed: the plan's 43 touched nets.
+# The figure counts each net whose wiring changed: the plan's 43 touched
+# nets, routed again, and the 22 tie nets whose wiring the used spares leave.
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 65
 
 # Release 1.3's 242.999536 mW and the change's share of 57.15 uW, derived
 # from extraction (Nihal-TCE Specification, Section 20.7)

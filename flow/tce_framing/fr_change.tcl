@@ -332,10 +332,11 @@ close $plan
 # ============================================================================
 # Rewiring
 # ============================================================================
-# Each used spare leaves its tie net, whose wiring and net go. The tie cell
-# stays in place with its output open.
-# An input named @tie stays on it, and the tie net is then routed again.
+# Each used spare leaves its tie net. The net stays on the tie cell's output
+# with its wiring removed, or is routed again where an input named @tie
+# stays on it.
 set touched {}
+set cleared {}
 foreach {name inst} $placed {
     set pins [lindex [lsearch -inline -index 0 $gates $name] 2]
     set tie ""
@@ -354,8 +355,10 @@ foreach {name inst} $placed {
         lappend touched $tie_name
         note "$name: [$inst getName] keeps [llength $loads] inputs on $tie_name"
     } else {
-        odb::dbNet_destroy $tie
-        note "$name: [$inst getName] taken off $tie_name, which is removed"
+        set wire [$tie getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend cleared $tie_name
+        note "$name: [$inst getName] taken off $tie_name, whose wiring is removed"
     }
 }
 
@@ -537,6 +540,7 @@ foreach name [lsort $touched] {
 }
 close $touched_file
 note "touched nets: [llength $touched]"
+note "tie nets cleared: [llength $cleared]"
 note "spares used: [expr {[llength $placed] / 2}]"
 
 save_stage [setting STAGE_OUT]

@@ -32,7 +32,7 @@ $(FR)/6_final.odb: $(FR)/stamps/change
 	@echo "framing gates wired on spares of $(TCE_TOP), log $(FR)/logs/7_changed.log"
 	@$(call fr_layout,$(FR_FLOW)/fr_change.tcl,$(FR)/logs/7_changed.log,STAGE_IN=$(FR_START).odb \
 	    GATES=$(FR_GATES) MOVES=$(FR_MOVES) CHAINS_IN=$(FR_CHAINS_IN) CHAIN_LIMIT=$(FR_CHAIN_LIMIT) STAGE_OUT=7_changed)
-	@grep -E '^(scan|touched nets|spares used)' $(FR)/logs/7_changed.log
+	@grep -E '^(scan|touched nets|tie nets cleared|spares used)' $(FR)/logs/7_changed.log
 	@echo "touched nets routed, log $(FR)/logs/7_change_route.log"
 	@$(call fr_layout,$(FR_FLOW)/fr_route.tcl,$(FR)/logs/7_change_route.log,STAGE_IN=$(FR)/7_changed.odb \
 	    TOUCHED=$(FR)/touched_nets.txt CHANGE_LAYERS=$(FR_LAYERS) CHANGE_CLOCK_LAYERS=$(FR_CLOCK_LAYERS))
