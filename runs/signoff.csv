@@ -51,6 +51,32 @@ tce_counters,setup_slack_ns,0.036103
 tce_counters,synth_cells,21996
 tce_counters,timed_endpoints,36506
 tce_counters,wire_length_um,1.08147e+06
+tce_framing,bench_cycles,14612
+tce_framing,bench_idle_end_ns,6307.8
+tce_framing,bench_idle_start_ns,307.8
+tce_framing,bench_idle_token_duty_pct,0
+tce_framing,bench_macs_per_cycle,252.286
+tce_framing,bench_partial_end_ns,7504.7
+tce_framing,bench_partial_start_ns,309.7
+tce_framing,bench_partial_token_duty_pct,50.035
+tce_framing,bench_sparse_cycles,6111
+tce_framing,bench_sparse_efficiency_pct,99.836
+tce_framing,bench_sparse_planned_cycles,6101
+tce_framing,bench_workload_end_ns,15690.7
+tce_framing,bench_workload_start_ns,1079.7
+tce_framing,cell_area_um2,5588.25
+tce_framing,core_area_um2,169086
+tce_framing,die_area_um2,169086
+tce_framing,excepted_endpoints,272
+tce_framing,exceptions,14
+tce_framing,hold_slack_ns,0.004784
+tce_framing,max_delays_ns,1
+tce_framing,period_ns,1
+tce_framing,power_mw,243.009
+tce_framing,setup_slack_ns,0.013292
+tce_framing,synth_cells,21968
+tce_framing,timed_endpoints,36526
+tce_framing,wire_length_um,1.0829e+06
 tce_recovery,bench_cycles,14612
 tce_recovery,bench_idle_end_ns,6307.8
 tce_recovery,bench_idle_start_ns,307.8
