@@ -669,7 +669,7 @@ The items below change.
   are unchanged.
 - 23 of the top's 729 spares are used; the spare map of the top marks them,
   with the nets on their pins. The tile's 216 spares a tile are all left.
-- Full-load power at TT rises by 9.7 uW to 92.038 mW; leakage is unchanged.
+- Full-load power at TT rises by 9.8 uW to 92.039 mW; leakage is unchanged.
 
 The hand-off folder is ``build/handoff_1.4`` (``make fr-handoff``), with the
 tile's 1.3 views, the top's 1.4 views, both spare maps and a manifest that

@@ -315,7 +315,10 @@ metal-only change" is closed.
 
 The table gives the targets of release 1.4, from its sign-off configuration
 (``signoff/tce_framing.toml``) and the own checks, in the development run
-that ``runs/framing_change.rst`` records.
+that ``runs/framing_change.rst`` records. Its sign-off run with ``--record``
+and its release run both ended in SIGNOFF PASS (31 and 32 checks); sign-off's
+``power_mw`` read 243.009044 mW against the goal of 243.056686 mW, and the
+static IR drop 1.42%, as in release 1.3.
 
 ==============================  =======================  =========================================
 Target                          Limit                    Measured
@@ -326,15 +329,15 @@ Frozen from 1.3                 held                     ports, pins, pin order,
                                                          layers, M8, V7, M9, V8 (sign-off)
 Cells added, removed, moved,    0 each                   0, 0, 0, 0 (sign-off goals)
 resized
-Nets rerouted                   plan's count             see ``runs/framing_change.rst``
-Setup at SS                     >= 10 ps                 top +13.3 ps (sign-off), flat +10.9 ps
+Nets rerouted                   plan: 65                 65: 43 routed, 22 tie nets cleared
+Setup at SS                     >= 10 ps                 top +13.3 ps (sign-off), flat +11.6 ps
                                                          (own)
 Hold at FF and SS               >= 0                     top +4.8 and +15.5 ps (sign-off), flat
                                                          +5.7 and +17.5 ps (own)
-Clock insertion, skew           <= 595 ps, <= 100 ps     520.3 / 96.7 ps SS, 328.6 / 68.8 ps FF
+Clock insertion, skew           <= 595 ps, <= 100 ps     520.3 / 96.4 ps SS, 328.6 / 68.8 ps FF
                                                          (own)
 Scan                            <= 320 flops             longest chain 309; 0 shift mismatches
-Full-load power at TT           1.3's + 57.15 uW share   92.0384 mW (+9.7 uW) (own)
+Full-load power at TT           1.3's + 57.15 uW share   92.0385 mW (+9.8 uW) (own)
 Idle, partial load power        <= 15%, <= 65%           9.7%, 59.7% (own)
 Views against layout, chip      pass                     pass; ``act_tlast`` arcs present
 timing

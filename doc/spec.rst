@@ -2484,6 +2484,11 @@ spares 11.3 uW.
 | Sign-off ``power_mw``         | 242.999536 mW    | 243.056686 mW   |
 +-------------------------------+------------------+-----------------+
 
+The bound was set on the layout of the change's last trial. The released
+layout, whose cleared tie nets stay on their tie cells, gives 58.77 uW by
+the same derivation, and the own check of the release derives its bound
+again from its own extraction (92.0875 mW).
+
 20.8 Fit and checks
 -------------------
 

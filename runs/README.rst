@@ -103,6 +103,7 @@ threshold swap, 1.2    sign-off    +13.3       0         +4.8                 0 
 1.2 rebuild, run 7     sign-off    +13.3       0         +4.8                 0      108,496.3   signoff_7
 spare cells, 1.3       sign-off    +13.3       0         +4.8                 0      108,625.0   spare_cells
 1.3 rebuild, run 8     sign-off    +13.3       0         +4.8                 0      108,625.0   signoff_8
+framing check, 1.4     sign-off    +13.3       0         +4.8                 0      108,625.0   framing_change
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -136,3 +137,11 @@ spares, which it marks in yellow. ``views_against_layout_1.3.rpt`` is the
 view check's table of the 1.3 folder, written in run 8 (record signoff_8),
 and run 8 wrote ``signoff.csv`` again with the rows of both 1.3
 configurations added.
+``views_against_layout_1.4.rpt`` is the view check's table of the 1.4 folder,
+written by ``make fr-handoff-check`` in the development run of release 1.4
+(record framing_change), whose sign-off run added the row of
+``tce_framing`` to ``signoff.csv``. Run 9 (record signoff_9), stopped
+unfinished, wrote the rows of 1.0, 1.1 and the 1.2 tile again unchanged. ``doc/layout_top_1.4.png``
+is drawn by ``make fr-pictures`` from the 1.4 top's GDS, with the used spares
+in yellow and the routed nets' wires, taken from the scratch route's DEF, in
+white.

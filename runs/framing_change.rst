@@ -23,10 +23,11 @@ wiring, ``fr_splice.py`` joins their wiring to the changed design, and the
 
 The development run was made on this machine in a build of commit e9453bd
 (tag 1.3) rebuilt from empty, with the 1.4 files added step by step; the
-figures below come from its last layout, which commit 9fbfdfe builds, and
+figures below come from its last layout, which commit 1df8396 builds, and
 from sign-off runs of it (``signoff run signoff/tce_framing.toml``, 4
-threads). The clean rebuild of all five releases is recorded in
-``runs/signoff_9.rst``.
+threads), and the own checks from ``make fr-own`` on it. The clean rebuild
+of all five releases (run 9, ``runs/signoff_9.rst``) was stopped before it
+reached release 1.3.
 
 2. Plan and trials
 ==================
@@ -98,7 +99,7 @@ with the 1.4 layout.
 +-------------------------------------+------------------------------+------------------------------------+
 | Setup at SS, top (sign-off)         | +13.292 ps                   | +13.292 ps                         |
 +-------------------------------------+------------------------------+------------------------------------+
-| Setup at SS, flat (own)             | +12.1 ps                     | +10.9 ps                           |
+| Setup at SS, flat (own)             | +12.1 ps                     | +11.6 ps                           |
 +-------------------------------------+------------------------------+------------------------------------+
 | Hold at FF, top (sign-off)          | +4.784 ps                    | +4.784 ps                          |
 +-------------------------------------+------------------------------+------------------------------------+
@@ -106,7 +107,7 @@ with the 1.4 layout.
 +-------------------------------------+------------------------------+------------------------------------+
 | Hold, flat (own), SS / FF           | +17.5 / +5.7 ps              | +17.5 / +5.7 ps                    |
 +-------------------------------------+------------------------------+------------------------------------+
-| Clock insertion and skew at SS      | 520.3 / 96.9 ps              | 520.3 / 96.7 ps                    |
+| Clock insertion and skew at SS      | 520.3 / 96.9 ps              | 520.3 / 96.4 ps                    |
 | (own, all 77,025 sinks)             |                              |                                    |
 +-------------------------------------+------------------------------+------------------------------------+
 | Clock insertion and skew at FF      | 328.6 / 68.8 ps              | 328.6 / 68.8 ps                    |
@@ -117,7 +118,7 @@ with the 1.4 layout.
 | Scan: flops, longest chain, shift   | 77,130, 309, 0 mismatches    | 77,135, 309, 0 mismatches          |
 | simulation (own)                    |                              |                                    |
 +-------------------------------------+------------------------------+------------------------------------+
-| Full-load power at TT (own)         | 92.0287 mW                   | 92.0384 mW (+9.7 uW; bound         |
+| Full-load power at TT (own)         | 92.0287 mW                   | 92.0385 mW (+9.8 uW; bound         |
 |                                     |                              | 92.0859 mW)                        |
 +-------------------------------------+------------------------------+------------------------------------+
 | Idle and partial load ratios (own)  | 9.7%, 59.7%                  | 9.7%, 59.7%                        |
@@ -174,9 +175,10 @@ is unchanged. By cause:
   ``wgt_tdata`` to ``write_data`` lose up to 2.6 ps, ``act_tvalid`` to
   ``tail_slot[0]`` 5.5 ps (it keeps 181.5 ps), the cycle counter up to
   4.8 ps. The flat check's new worst path, ``cycle_count[1]`` to
-  ``cycle_count[17]`` at +10.9 ps, lies here: the AND2 output
-  ``eco__19186_`` on it gains 0.53 fF (4.67 to 5.20 fF), and in release 1.3
-  the path was not among the flat check's worst (+12.1 ps and more).
+  ``cycle_count[17]``, lies here: at trial 6 it read +10.9 ps, with the AND2
+  output ``eco__19186_`` on it 0.53 fF heavier (4.67 to 5.20 fF), and +11.6
+  ps on the released layout; in release 1.3 it was not among the flat
+  check's worst (+12.1 ps and more).
 - Scan paths through the cut links and the new flops.
 
 At FF, hold falls by more than 1 ps at 17 released endpoints besides scan
@@ -193,7 +195,11 @@ The clock, scan and layer figures are those of Sections 20.3 to 20.5 of the
 specification. The power share of Section 20.7 is derived by
 ``flow/tce_framing/power_share.py`` from the extraction of both layouts
 (57.15 uW, ``make fr-power-share``); ``make fr-power-bound`` checks the
-full-load run against it (92.0384 against a bound of 92.0859 mW). In
+full-load run against it. On the released layout the same derivation gives
+58.77 uW, since its extraction differs slightly from trial 6's, on which the
+goal of ``power_mw`` was set: the check read 92.0385 mW, 9.8 uW above
+release 1.3, against a bound of 92.0875 mW, and sign-off's ``power_mw`` rose
+by 9.5 uW, against the goal's 57.15 uW. In
 sign-off's power run all spares of the top together take 8.15 uW.
 
 The reach check of release 1.3 on the 706 spares left (``make fr-reach``)
@@ -220,7 +226,28 @@ allows either value, as ``eco/framing/mutants/equivalent.rst`` argues.
 Sign-off's coverage reads 99.5% of lines and 99.3% of branches, and every
 new line and branch arm is reached.
 
-7. Not checked or open
+7. Sign-off
+===========
+
+``signoff run signoff/tce_framing.toml --record`` on the released layout
+wrote the configuration's row into ``runs/signoff.csv``, and the release
+run (``--release``) compared it:
+
+.. code-block:: text
+
+   SIGNOFF PASS tce_framing: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS tce_framing: 32 passed; not applicable: antenna, rebuilt
+   PASS  goals        9 of 9 items passed
+   PASS  record       28 of 28 items passed
+   figures: setup_slack_ns=0.013292 hold_slack_ns=0.004784 power_mw=243.009 ir_drop_pct=1.42
+            nets_rerouted=65 cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0
+
+The whole sign-off run of trial 6 passed 30 checks, among them ``equiv``,
+``crossings``, ``frozen``, ``drc``, ``lvs``, ``mutants`` and the planted
+faults, and failed the goals of Section 2 and ``record``, which had no row
+yet.
+
+8. Not checked or open
 ======================
 
 - Both resets at once are tested at one phase only; no sweep of their
