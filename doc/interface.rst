@@ -191,7 +191,8 @@ reset's outcome in full.
   offset. In the first cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in
   the second both are high. The transfer after it is decoded normally.
 - A write takes effect at the end of its data phase, and transfers take effect
-  in order. A read right after a write to the same register returns the written
+  in order. A read returns the value that the register holds during its data
+  phase. A read right after a write to the same register returns the written
   value.
 - Word transfers must be aligned, as AHB-Lite requires. The engine ignores
   ``ahb_haddr[1:0]``, so an unaligned word transfer acts on the word that holds
@@ -271,9 +272,13 @@ of 4).
 +-------+----------------------------------+----------------------------------+
 
 - ``act_tready`` comes from a flop. It is high only while a layer runs, the
-  feeder has room and beats of the layer remain, and it is low during the core
-  reset and for a few cycles after a layer starts, while the feeder computes the
-  beat count.
+  feeder has room and beats of the layer remain. It is low during the core
+  reset, and after a layer starts while the feeder adds up the beat count, one
+  bit of C a cycle. It rises at the (L + 1)th ``clk`` edge after the edge at
+  which ``wgt_tready`` falls for the layer, where L = floor(log2 C) + 1: at
+  the 2nd for C = 1 and at the 8th at the latest, for C = 64. ``wgt_tready``
+  falls at the edge after the one at which the core accepts the start
+  (Section 5), so ``act_tready`` rises by the 9th edge after that one.
 - Beats offered before a layer starts, or after its last beat, wait. They are
   taken as the first beats of the next layer.
 - From release 1.4, ``act_tlast`` must be 1 on beat B - 1, the layer's last,
@@ -513,8 +518,13 @@ A core reset (``rst_n``) alone has the effects below.
 - A request that was high before BUSY showed the reset is discarded. This covers
   a running layer, a pending START and a START completed in the first cycles of
   the reset. Once the core leaves reset it acknowledges the request without
-  starting a layer, REFUSED is not set, and BUSY falls within about 10 ``hclk``
-  cycles after ``rst_n`` rises.
+  starting a layer, and REFUSED is not set. BUSY falls no later than 11
+  ``hclk`` cycles after ``rst_n`` rises. ``ack_c`` rises within 4 ns of the
+  rise (Section 8.1), and a change that crosses within 1,000 ps through a
+  two-flop synchronizer is seen at the 3rd ``hclk`` or 4th ``clk`` edge after
+  it and acted on at the next. ``req_h`` therefore falls 10 ns later,
+  ``ack_c`` 5 ns after that, and ``ack_h`` and BUSY 7.5 ns after that, 26.5 ns
+  (10.6 ``hclk`` cycles) in all.
 - SHAPE keeps its value, so the same layer can be started again by one START.
 - From release 1.1, NONZERO and CYCLES keep their values, and a layer aborted
   by the reset is not reported. A layer whose ``res_tlast`` beat is taken at
@@ -525,9 +535,9 @@ A core reset (``rst_n``) alone has the effects below.
 
 A fabric reset (``hresetn``) alone has the effects below.
 
-- ``req_h``, REFUSED and the bus state are cleared. A START or a STATUS write
-  whose data phase ends on an edge at which ``hresetn`` is low has no effect. A
-  SHAPE write there still takes effect if BUSY is 0, because SHAPE has no reset.
+- ``req_h``, REFUSED and the bus state are cleared. A START, STATUS or SHAPE
+  write whose data phase ends on an edge at which ``hresetn`` is low has no
+  effect.
 - The core and the streams are not affected. A running layer runs to its end,
   and BUSY reads 1 through ``busy_h`` until its handshake completes.
 - A START completed before the reset still starts its layer, with SHAPE as
@@ -630,11 +640,8 @@ below.
 |                                              | reads 1 from the first transfer after the reset      |
 |                                              | until the layer ends.                                |
 +----------------------------------------------+------------------------------------------------------+
-| Fabric reset on the edge that ends a START's | The write has no effect and no layer starts.         |
-| or a STATUS write's data phase               |                                                      |
-+----------------------------------------------+------------------------------------------------------+
-| Fabric reset on the edge that ends a SHAPE   | SHAPE is written if BUSY is 0.                       |
-| write's data phase                           |                                                      |
+| Fabric reset on the edge that ends a write's | The write has no effect, and no layer starts.        |
+| data phase                                   |                                                      |
 +----------------------------------------------+------------------------------------------------------+
 | Both resets released in either order         | Free. A START is refused while BUSY still reads the  |
 |                                              | core reset.                                          |

@@ -652,9 +652,10 @@ The planned count leaves out one cost of a row change. A row token needs both
 export credits, so it is issued on the credit of block column W - 2, and its
 exports reach the bank sequencer five cycles after that credit's write cycle.
 Phase U of block column W - 1 repeats its read until then and writes two cycles
-later than the bank rate alone would give. A layer whose pixels take exactly
-the bank rate therefore runs 2 cycles a row over its planned count, and the
-testbench checks that figure exactly on a dense one-channel layer.
+later than the bank rate alone would give. In a layer whose pixels take exactly
+the bank rate, the result beats, from the first to the last, therefore take 2
+cycles a row more than the planned count, and the testbench checks that figure
+exactly on a dense one-channel layer.
 
 9. Clocks, resets and modes
 ===========================
