@@ -78,6 +78,12 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || $(call log
 # is left to the caller, for runs that must fail
 simulate_status = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# $(call simulate_random_start,file list,top,seed,log,module); every flop
+# of module and below starts from a random two-state value drawn from seed.
+# The exit status is left to the caller.
+simulate_random_start = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) \
+    --two-state-module $(5) > $(4) 2>&1
+
 # $(call simulate_netlist,file list,top,seed,log); cell models run without
 # their specify blocks, so that every gate switches in zero time. Left to
 # itself the simulator takes every core of the machine.
