@@ -423,3 +423,54 @@ and their cover are listed below; Sections 9.6 and 20 hold the fixes.
 |       | START is pending that the core has   |          |                                  | ``core_reset`` run (start near   |
 |       | not taken.                           |          |                                  | the reset).                      |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+
+7. Release 1.5 plan review
+==========================
+
+The plan of the reset mends (Nihal-TCE Specification, Sections 9.2, 9.6
+and 21, and the Interface Specification, Section 8) was reviewed against
+the requirements and the specification by working reset phases and
+crossing delays through the patched RTL, the gate plan and the 1.0
+synthesis netlist, whose net names the routed 1.4 top keeps. No tool was
+run in that review. It confirmed the gate plan register by register and
+the mend of both faults in their failing cases. Its findings and their
+cover are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| ID    | Failing case                         | Severity | Fix                              | Covered by                       |
++=======+======================================+==========+==================================+==================================+
+| DR-46 | The flag's clear leads ``busy_c``'s  | Low      | The crossings from the flag and  | Sign-off ``slack`` with the      |
+|       | by one ``clk`` edge, but the bound   |          | from ``reset_q`` are held to 500 | release's constraint file (314   |
+|       | of 1,000 ps without clock latency    |          | ps (Section 9.6), which leaves   | and 371 ps to spare at SS).      |
+|       | leaves no margin over 90 ps of skew: |          | 400 ps over the skew limit.      |                                  |
+|       | an ``hclk`` edge can see ``busy_c``  |          |                                  |                                  |
+|       | at 0 with the flag still 1.          |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-47 | The same race on the core reset's    | Low      | The same bound on the crossing   | As DR-46. Release 1.5 only; the  |
+|       | crossing can let BUSY read 0 for one |          | from ``reset_q``.                | earlier releases keep the        |
+|       | ``hclk`` cycle while the core is in  |          |                                  | 1,000 ps bound.                  |
+|       | reset, after ``hresetn`` cleared     |          |                                  |                                  |
+|       | ``req_h`` during a layer, so a START |          |                                  |                                  |
+|       | there is discarded without REFUSED.  |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-48 | A START that the core takes at the   | Medium   | Row added to Section 9.6: the    | Section 9.6; Interface Section   |
+|       | 1st to 3rd ``clk`` edge after        |          | flag before or 0.                | 8.3.                             |
+|       | ``rst_n`` falls gives a ``busy_c``   |          |                                  |                                  |
+|       | pulse of about 1 ns, and FRAMING     |          |                                  |                                  |
+|       | stays or reads 0 by the ``hclk``     |          |                                  |                                  |
+|       | phase, which no row allowed.         |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-49 | Interface Section 8.1 called an      | Low      | Row reworded: the ``wgt_`` beat  | Interface Section 8.1.           |
+|       | ``act_`` beat taken at the 3rd edge  |          | is written, the ``act_`` beat    |                                  |
+|       | kept; it belongs to the layer that   |          | belongs to the aborted layer.    |                                  |
+|       | the reset aborts.                    |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-50 | Interface Section 8.2 gave FRAMING   | Low      | Interface Section 8.3 gives the  | Interface Sections 8.2 and 8.3.  |
+|       | under ``rst_n`` as kept, while a     |          | cases, as it does for NONZERO    |                                  |
+|       | layer whose ``res_tlast`` beat is    |          | and CYCLES.                      |                                  |
+|       | taken just before the fall can read  |          |                                  |                                  |
+|       | 0.                                   |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+
+| DR-51 | Section 9.2 did not name             | Low      | Bullet added.                    | Section 9.2.                     |
+|       | ``reset_next``.                      |          |                                  |                                  |
++-------+--------------------------------------+----------+----------------------------------+----------------------------------+

@@ -434,8 +434,10 @@ counted from the change of ``rst_n``. Each count is one edge later when
 +-----------------+--------+--------------------------------------------------------------------+
 | Event           | Edge   | Effect                                                             |
 +=================+========+====================================================================+
-| ``rst_n`` falls | 4th    | ``act_tready`` and ``wgt_tready`` go low. The last ``act_`` and    |
-|                 |        | ``wgt_`` beats can be taken at this edge.                          |
+| ``rst_n`` falls | 3rd    | ``act_tready`` and ``wgt_tready`` go low. The last ``act_`` and    |
+|                 |        | ``wgt_`` beats can be taken at this edge, one edge before the      |
+|                 |        | feeder and loader are reset. Such a ``wgt_`` beat is written, and  |
+|                 |        | an ``act_`` beat belongs to the layer that the reset aborts.       |
 +-----------------+--------+--------------------------------------------------------------------+
 | ``rst_n`` falls | 5th    | ``res_tvalid`` goes low. The last ``res_`` beat can be taken at    |
 |                 |        | this edge.                                                         |
@@ -488,10 +490,10 @@ The state of the engine is cleared or kept by each reset as below.
 |                                                    | by the reset is not    | running across the     |
 |                                                    | reported               | reset is not reported  |
 +----------------------------------------------------+------------------------+------------------------+
-| FRAMING, from release 1.4                          | Kept. Of a layer that  | Cleared to 0. A layer  |
-|                                                    | the reset aborts,      | still running when the |
-|                                                    | either the flag as far | reset ends shows its   |
-|                                                    | as shown or 0          | flag again             |
+| FRAMING, from release 1.4                          | Kept, but 0 after an   | Cleared to 0. A layer  |
+|                                                    | aborted layer (Section | still running when the |
+|                                                    | 8.3)                   | reset ends shows its   |
+|                                                    |                        | flag again             |
 +----------------------------------------------------+------------------------+------------------------+
 | Layer counts held in the core, from release 1.1    | Kept                   | Kept                   |
 +----------------------------------------------------+------------------------+------------------------+
@@ -532,6 +534,12 @@ A core reset (``rst_n``) alone has the effects below.
   the beat was taken before the fall while BUSY still reads 1, or at the 1st
   edge after it, the registers read either that layer's counts or the previous
   values, each whole (Nihal-TCE Specification, Section 9.5).
+- From release 1.4, FRAMING reads 0 from the first read with BUSY at 0 after
+  a reset that aborts a layer. It reads either its value before or 0 where the
+  layer's ``res_tlast`` beat is taken at one of the last 3 ``clk`` edges
+  before ``rst_n`` falls or at the 1st to 5th edge after it, and where the
+  core takes a START at the 1st to 3rd edge after the fall (Nihal-TCE
+  Specification, Section 9.6).
 
 A fabric reset (``hresetn``) alone has the effects below.
 

@@ -697,6 +697,10 @@ reset, and only control state is reset.
 - The feeder, the loader, the sequencer and the core control use ``reset``
   directly. The tiles, the banks and the result stream register it once more
   before use, because they sit up to 550 um from the synchronizer.
+- ``reset_next``, the synchronizer's second stage inverted, is ``reset`` one
+  edge early. It also clears ``act_tready``, ``wgt_tready`` and the feeder's
+  framing flag, so that the stream ports stop one edge before the logic behind
+  them is reset.
 - ``reset`` also crosses into ``hclk`` through a two-flop synchronizer
   (``core_reset_h``), which holds BUSY at 1 while the core is in reset (Section
   9.4).
@@ -971,14 +975,16 @@ still to arrive as it is taken (``unreceived`` at most 8), which is the same
 test that lowers ``act_tready`` after the last beat. The flag ``framing`` is
 set at an edge at which a beat is taken and ``act_tlast`` equals the test
 ``unreceived > 8``. It is cleared by ``layer_start``, which is the accepted
-START of the next layer, and by the core reset, and holds otherwise.
+START of the next layer, and by the core reset, and holds otherwise. The
+core reset clears it from the synchronizer stage ahead of the internal reset,
+one ``clk`` edge before it clears ``busy_c``.
 
 The flag crosses to ``hclk`` through a two-flop synchronizer
 (``u_regfile.u_framing_sync``), which is never reset. The register file holds
 FRAMING in ``framing_h``, cleared by ``hresetn``. ``busy_seen`` is ``busy_h``
-one ``hclk`` edge later and is never reset. ``framing_h`` takes the
-synchronized flag at every edge at which ``busy_h`` and ``busy_seen`` are both
-1, and holds otherwise. The reasons are below.
+one ``hclk`` edge later, also cleared by ``hresetn``. ``framing_h`` takes the
+synchronized flag at every edge at which ``busy_seen`` is 1, and holds
+otherwise. The reasons are below.
 
 - ``busy_c`` rises at the ``clk`` edge E that accepts the request, and
   ``layer_start`` is 1 in the cycle after it, so ``framing`` is cleared at edge
@@ -996,6 +1002,21 @@ synchronized flag at every edge at which ``busy_h`` and ``busy_seen`` are both
   still carry 16 result beats, each taken at an edge of its own (Section 9.5).
   The flag's last change therefore reaches ``framing_h`` while ``busy_h`` still
   reads 1, and FRAMING holds the layer's value from then on.
+- The last load comes at the edge after ``busy_h`` falls, while ``busy_seen``
+  still reads 1, and takes the flag as it was sampled at the first edge that
+  saw ``busy_c`` at 0. At a layer's end that is the layer's final flag. Where a
+  core reset clears ``busy_c``, it has cleared the flag one ``clk`` edge
+  (1,000 ps) earlier, so that clear is sampled no later than that of
+  ``busy_c``, and the last load takes 0. The internal reset rises at that
+  earlier edge too, so ``core_reset_h`` holds BUSY at 1 until that load. The
+  bound of Section 9.4 alone leaves that lead no margin over the core clock's
+  skew between the launching flops, so from release 1.5 the two crossings
+  from the flag and from ``reset_q`` are held to 500 ps, which leaves at
+  least 400 ps with the skew limit of 100 ps.
+- ``hresetn`` clears ``busy_seen``, so the first load after it comes at the
+  second edge after its release and takes a flag sampled at the last edge of
+  the reset or later. A flag or a ``busy_c`` from before a core reset that has
+  not crossed by then cannot be taken.
 
 Reads return FRAMING as below.
 
@@ -1023,8 +1044,9 @@ Each reset alone, and a refused START, act on FRAMING as below.
 +-------------------------------------------+--------------------------------------------------------------------+
 | ``hresetn`` alone, a layer running        | 0 while ``hresetn`` is asserted. The layer runs to its end         |
 |                                           | (Section 9.4). If ``hresetn`` ends while the layer still runs,     |
-|                                           | FRAMING follows its flag again from the next edge, errors before   |
-|                                           | the reset included, and holds it once BUSY has fallen, so that     |
+|                                           | FRAMING follows its flag again from the second edge after the      |
+|                                           | release, errors before the reset included, and holds it once BUSY  |
+|                                           | has fallen, so that                                                |
 |                                           | layer's framing is reported, unlike NONZERO and CYCLES. A layer    |
 |                                           | that ends while ``hresetn`` is still asserted is not shown, and    |
 |                                           | FRAMING reads 0.                                                   |
@@ -1035,18 +1057,34 @@ Each reset alone, and a refused START, act on FRAMING as below.
 | Core reset alone, a START pending that    | Unchanged, as above. ``busy_c`` has not risen, and the request is  |
 | the core has not taken                    | discarded after the reset (DR-15).                                 |
 +-------------------------------------------+--------------------------------------------------------------------+
-| Core reset alone, a layer running         | Either the aborted layer's flag as last shown, or 0. The reset     |
-|                                           | clears ``framing`` and ``busy_c`` at the same edge, and the        |
-|                                           | synchronized clear may or may not be taken before ``busy_h``       |
-|                                           | falls. It then holds until the next accepted START. Software that  |
-|                                           | finds a layer stalled reads STATUS before it resets the core:      |
-|                                           | while BUSY reads 1, FRAMING is exact from 7 ``hclk`` cycles after  |
-|                                           | the START and 11 ns after the error beat on.                       |
+| Core reset alone, a layer running         | 0 from the first read with BUSY at 0, and until the next accepted  |
+|                                           | START. While the reset holds BUSY at 1 a read can still return the |
+|                                           | aborted layer's flag as last shown. Software that finds a layer    |
+|                                           | stalled reads STATUS before it resets the core: while BUSY reads   |
+|                                           | 1, FRAMING is exact from 7 ``hclk`` cycles after the START and 11  |
+|                                           | ns after the error beat on.                                        |
 +-------------------------------------------+--------------------------------------------------------------------+
-| Both resets together                      | Cleared to 0 when ``hresetn`` is released after ``busy_h`` has     |
-|                                           | fallen, at most 5 ``clk`` edges, 1,000 ps and 4 ``hclk`` edges     |
-|                                           | (16 ns) after ``rst_n`` falls. A shorter ``hresetn`` ends as the   |
-|                                           | core reset alone: FRAMING may take the aborted layer's flag again. |
+| Core reset alone, the core takes a START  | Either the flag before or 0, each held until the next accepted     |
+| at the 1st to 3rd ``clk`` edge after      | START. ``busy_c`` is 1 for about one ``clk`` cycle before the      |
+| ``rst_n`` falls                           | reset clears it, and ``framing_h`` loads 0 only where an ``hclk``  |
+|                                           | edge samples that pulse.                                           |
++-------------------------------------------+--------------------------------------------------------------------+
+| Core reset alone, the layer's             | Either that layer's flag or 0, each held until the next accepted   |
+| ``res_tlast`` beat taken at one of the    | START, since the reset's clear of the flag can be sampled before   |
+| last 3 ``clk`` edges before ``rst_n``     | ``busy_c``'s fall is. A layer whose ``res_tlast`` beat was taken   |
+| falls or at the 1st to 5th edge after it  | earlier keeps its flag.                                            |
++-------------------------------------------+--------------------------------------------------------------------+
+| Both resets together                      | Cleared to 0, and 0 in every read after ``hresetn`` until a layer  |
+|                                           | started after the resets shows an error, wherever the 3rd ``clk``  |
+|                                           | edge after ``rst_n`` falls (Interface Specification, Section 8.1)  |
+|                                           | comes at least 1,000 ps before the last ``hclk`` edge at which     |
+|                                           | ``hresetn`` is low. Every load after the reset then takes a flag   |
+|                                           | sampled after the core reset cleared it. At the minimum lengths    |
+|                                           | this holds whenever ``rst_n`` falls no later than ``hresetn``, at  |
+|                                           | power-up too: that edge comes at most 3 ns after the fall, and the |
+|                                           | last low ``hclk`` edge two periods after the first. Where          |
+|                                           | ``rst_n`` falls later, FRAMING can read a flag from before the     |
+|                                           | resets until the first layer started after them.                   |
 +-------------------------------------------+--------------------------------------------------------------------+
 | START refused, REFUSED set                | Unchanged. No request is raised, so ``layer_start`` does not come. |
 +-------------------------------------------+--------------------------------------------------------------------+
@@ -2513,3 +2551,148 @@ Each target is checked as below.
 - Scan: the shift simulation of the hand-off netlist on the new chain file.
 - Power: the own full-load run against the first bound above, and sign-off's
   ``power_mw`` against the second.
+
+21. Reset mends on the spares
+=============================
+
+Release 1.5 makes the stream ports and FRAMING behave at the resets as
+Sections 9.2 and 9.6 and the Interface Specification, Section 8, state. It
+is a metal-only change on the routed top of release 1.4: three spares are
+taken off their tie nets, six input pins move between nets, and every cell
+keeps its place, size, class and fill. The tile keeps its 1.3 views. The
+function comes as a patch of the RTL after those of releases 1.1 and 1.4,
+with a patch of the testbench beside it.
+
+21.1 RTL and gates
+------------------
+
+The RTL patch adds the output ``reset_next_out`` to ``u_reset_sync``, the
+inverse of its second synchronizer stage, which is ``reset`` one edge early.
+The loader and the feeder clear ``wgt_tready``, ``act_tready`` and the
+framing flag with it as well as with ``reset``. The register file clears
+``busy_seen`` with ``hresetn`` and loads ``framing_h`` at every edge at which
+``busy_seen`` is 1. No flop and no port is added.
+
+The released nets that the change reads are these:
+
++-------------------+--------------------------------------------------------------+
+| Net               | Meaning                                                      |
++===================+==============================================================+
+| ``_05694_``       | ``QN`` of ``u_reset_sync.u_sync.stage[1]``, which is         |
+|                   | ``reset_next``; before the change it fed only ``reset_q``.   |
++-------------------+--------------------------------------------------------------+
+| ``_22365_``       | ``reset`` or ``layer_start``, the feeder's clear.            |
++-------------------+--------------------------------------------------------------+
+| ``net16220``      | ``hresetn`` behind its input buffer.                         |
++-------------------+--------------------------------------------------------------+
+| ``fr_busy_h``     | ``busy_h``, from release 1.4.                                |
++-------------------+--------------------------------------------------------------+
+
+The gates and the moved pins are listed below. A NAND2 with its inputs
+joined serves as an inverter, and an AND-OR gate with one pair left on its
+tie cell as a 2-input AND, as in Section 20.1.
+
++-----------------------+-------+------------------------------------------------------+
+| Gate or pin           | Kind  | Function                                             |
++=======================+=======+======================================================+
+| ``rs_clear_n``        | nor2  | not (``_22365_`` or ``reset_next``)                  |
++-----------------------+-------+------------------------------------------------------+
+| ``rs_clear``          | nand2 | ``_22365_`` or ``reset_next``                        |
++-----------------------+-------+------------------------------------------------------+
+| ``rs_busy_seen_next`` | ao22  | ``hresetn`` and ``busy_h``: the next state of        |
+|                       |       | ``busy_seen``                                        |
++-----------------------+-------+------------------------------------------------------+
+| ``remap23118/B``      | AND2  | from ``net2517``, the buffered inverse of            |
+|                       |       | ``_22365_``, to ``rs_clear_n``: ``wgt_tready``'s     |
+|                       |       | next state                                           |
++-----------------------+-------+------------------------------------------------------+
+| ``remap34521/A``      | OR3   | from ``_22365_`` to ``rs_clear``: the clear term of  |
+|                       |       | ``act_tready``'s next state                          |
++-----------------------+-------+------------------------------------------------------+
+| ``fr_next`` ``B``     | aoi21 | from ``_22365_`` to ``rs_clear``: the framing flag's |
+|                       |       | clear                                                |
++-----------------------+-------+------------------------------------------------------+
+| ``fr_busy_n`` ``A``,  | nor2  | from ``fr_busy_h`` to ``net16220``: the net          |
+| ``B``                 |       | ``fr_busy_n`` keeps its name and carries not         |
+|                       |       | ``hresetn``, so ``fr_fresh`` is ``hresetn`` and      |
+|                       |       | ``busy_seen``                                        |
++-----------------------+-------+------------------------------------------------------+
+| ``fr_busy_seen`` ``D``| flop  | from ``fr_busy_h`` to ``rs_busy_seen_next``          |
++-----------------------+-------+------------------------------------------------------+
+
+``framing_h`` still takes 0 while ``hresetn`` is low through
+``fr_framing_h_next``, so the ``hresetn`` term of ``fr_fresh`` changes
+nothing there, and every register's next state equals that of the patched
+RTL for all inputs. The proof is sign-off's ``equiv`` check of the final
+netlist against the resynthesized patched RTL.
+
+21.2 Spares used
+----------------
+
+The spares are chosen for the least wire over the change's nets, as in
+Section 20.2, with the moved pins counted on their new nets, and only
+spares still on their tie nets are candidates. The choice is below.
+
++-----------------------+----------------------+-------------+---------------------------+
+| Gate                  | Spare                | At (um)     | Longest connection (um)   |
++=======================+======================+=============+===========================+
+| ``rs_clear_n``        | ``spare_g003_nor2``  | 28.5, 125.4 | ``rs_clear_n``, 55.9      |
++-----------------------+----------------------+-------------+---------------------------+
+| ``rs_clear``          | ``spare_g003_nand2`` | 29.0, 126.2 | ``rs_clear``, 56.6        |
++-----------------------+----------------------+-------------+---------------------------+
+| ``rs_busy_seen_next`` | ``spare_g001_ao22``  | 10.2, 50.6  | ``net16220``, 42.6        |
++-----------------------+----------------------+-------------+---------------------------+
+
+Group ``spare_g003`` lies between the feeder's clear, at y = 98 um, and
+the loader's ``wgt_tready`` gate, at y = 180 um, so both new nets of the
+core clock span about 56 um. Their paths start at ``reset_q``,
+``layer_start`` and the synchronizer's second stage, and have several
+hundred ps to spare at SS.
+
+21.3 Clock, scan, layers and touched nets
+-----------------------------------------
+
+No clock net and no scan link changes, and the chains keep their order.
+The sign-off configuration adds the bound of 500 ps on the crossings from
+the framing flag and from ``reset_q`` (Section 9.6), which the routed paths
+meet with 314 and 371 ps to spare at SS, in a constraint file of the release
+read after the top's own.
+The touched nets are routed on M2 to M6 with V1 to V5, in a session that
+holds every other net, as in Section 20.6. None of them had a shape on M7,
+so M7 and V6 keep every shape with the layers above, and sign-off's frozen
+table holds M7 to M9 and V6 to V8 with ``base_layers``.
+
+The stage reroutes 9 nets: the 3 new nets, the tie net that keeps two inputs
+of ``rs_busy_seen_next``, and the 5 released nets that gain or lose a pin
+(``_05694_``, ``_22365_``, ``net2517``, ``net16220`` and ``fr_busy_h``). The
+tie nets of the two other used spares keep their tie cell's output and lose
+their wiring. Sign-off's ``nets_rerouted`` counts both kinds, and its goal
+is 11.
+
+21.4 Power
+----------
+
+The change's share of power at TT is bounded from extraction as in Section
+20.7. ``_05694_``, ``net16220`` and the tie nets hold in function and add only
+their coupling, and every other touched net is taken to switch once a cycle
+of its clock. The bound comes to 12.27 uW on the development layout.
+
++-------------------------------+------------------+-----------------+
+| Figure                        | Release 1.4      | Bound of 1.5    |
++===============================+==================+=================+
+| Sign-off ``power_mw``         | 243.009044 mW    | 243.021314 mW   |
++-------------------------------+------------------+-----------------+
+
+The own full-load run of the release is held to release 1.4's figure plus
+the bound that its own extraction gives.
+
+21.5 Fit and checks
+-------------------
+
+The sign-off configuration of release 1.5, ``tce_resets``, includes the
+top's limits, takes the resynthesized patched RTL as ``files.synth``, reads
+the tile's 1.3 views, starts its frozen table at the routed 1.4 top, and
+holds the goals above. Its faults bring back each part of release 1.4's
+behaviour at the resets, and each must fail a named bench run. The other
+checks are those of Section 20.8, with the released slack compared between
+releases 1.4 and 1.5.

@@ -814,3 +814,172 @@ pass over (``runs/leakage_recovery.rst``, Section 3). Its slack
 comparison with sign-off (``flow/vt_recovery/compare_slack.py``) ends with
 status 2 on an endpoints file cut to 100 lines, and its slack histogram
 (``slack_histogram.py``) on a cells file with a wrong header.
+
+8. Release 1.5 reset mends
+==========================
+
+Release 1.5 lowers ``act_tready`` and ``wgt_tready`` at the 3rd ``clk`` edge
+after ``rst_n`` falls instead of the 4th, and changes how FRAMING follows the
+resets. The testbench patch of release 1.5 applies after that of release 1.4.
+It tightens two checks of every run, follows the new FRAMING rules in its
+model and adds three runs.
+
+8.1 Checks in every run
+-----------------------
+
+The checks below change in every run.
+
++---------------------+----------------------------------------------------------------+
+| Check               | Fails when                                                     |
++=====================+================================================================+
+| Core reset          | ``act_tready`` or ``wgt_tready`` is not low from the 3rd       |
+|                     | ``clk`` edge of ``rst_n`` to the 3rd edge after its rise, or   |
+|                     | an ``act_`` or ``wgt_`` beat is taken at the 4th edge or later |
+|                     | in that time. At power-up the ports count from the 3rd edge.   |
++---------------------+----------------------------------------------------------------+
+| FRAMING after       | A layer aborted by ``rst_n`` alone does not read 0 from the    |
+| ``rst_n`` alone     | first STATUS read with BUSY at 0. A layer whose ``res_tlast``  |
+|                     | beat is taken after ``rst_n`` falls, or before it while BUSY   |
+|                     | has not yet read 0, may read its flag or 0, and so may one     |
+|                     | whose START completed within 8 ``hclk`` cycles of the fall.    |
++---------------------+----------------------------------------------------------------+
+| FRAMING after both  | With ``rst_n`` low during ``hresetn`` and its 3rd edge 1,000   |
+| resets              | ps or more before the last ``hclk`` edge of ``hresetn``, a     |
+|                     | STATUS read after ``hresetn`` does not read FRAMING 0 before a |
+|                     | layer started after both has ended or been aborted. With a     |
+|                     | later ``rst_n`` any value is taken until then.                 |
++---------------------+----------------------------------------------------------------+
+| FRAMING after       | In ``fabric_reset``, a layer running across ``hresetn`` does   |
+| ``hresetn`` alone   | not show its flag from the second transfer after the reset.    |
+|                     | The first may read the flag or 0, since ``busy_seen`` is       |
+|                     | cleared by ``hresetn``.                                        |
++---------------------+----------------------------------------------------------------+
+
+The testbench also keeps an image of the 1,024 kernel words as the port
+rules place them. Each taken ``wgt_`` beat is written at a pointer that
+returns to word 0 after a ``wgt_tlast`` beat and at the 3rd edge of each core
+reset.
+
+``+test`` takes several tests separated by commas, which run in turn after one
+power-up, so that the fifteen tests fit the twelve runs that the sign-off
+bench takes. ``core_reset,reset_streams`` and
+``reset_power_up,reset_framing,fabric_reset`` were seen to pass. The tests
+that use the clocks of the power-up case (Section 8.2) must not share a run
+with ``handshake``, whose change edge check needs the ``hclk`` period of 2.5
+ns.
+
+8.2 Runs
+--------
+
+The three runs below are added.
+
++--------------------+-----------------------------------------------------------+-------------------------------------------+
+| Run                | Layers and stimulus                                       | Checked, beyond Section 8.1               |
++====================+===========================================================+===========================================+
+| ``reset_streams``  | ``rst_n`` of 8 edges, 0.3 ns after the edges 0 to 39      | Results of each 2 x 2 x 1 layer against   |
+|                    | after the 8th beat of ``shape_3x6x64``, with ``act_``     | the model, with output channel co taken   |
+|                    | offered in every cycle. The 1,024 words of ``dense``,     | from the model's channel of the set 1     |
+|                    | then 16 words of set 1, rotated, at full rate from a      | word that the image holds at word co. The |
+|                    | source that ``rst_n`` does not reset. ``rst_n`` falls     | run fails itself if no beat is taken at   |
+|                    | 0.3 ns after the edge that takes the 12th word, then at   | the 3rd edge or no word waits over the    |
+|                    | 0.1, 0.3, 0.6 and 0.9 ns after each of the 2nd to 16th.   | reset.                                    |
+|                    | After each cut BUSY is polled to 0 and ``shape_2x2x1``    |                                           |
+|                    | runs.                                                     |                                           |
++--------------------+-----------------------------------------------------------+-------------------------------------------+
+| ``reset_framing``  | ``hclk`` period 2.493 ns, first edges of ``hclk`` and     | FRAMING 0 in the first STATUS read with   |
+|                    | ``clk`` at 2.734 and 2.885 ns. A 2 x 2 x 8 layer whose    | BUSY at 0 after ``rst_n`` alone, and in   |
+|                    | first beat carries ``act_tlast``, held after two beats    | each of 24 STATUS reads back to back from |
+|                    | with FRAMING at 1. ``rst_n`` alone at 30 phases, 0.1 to   | the first cycle after ``hresetn``.        |
+|                    | 7.35 ns after an ``hclk`` edge. Both resets at their      |                                           |
+|                    | minimum lengths, the 3rd edge of ``rst_n`` 1.000 to 7.955 |                                           |
+|                    | ns before the last ``hclk`` edge of ``hresetn`` in 26     |                                           |
+|                    | trials. One of them is the boundary, at an ``hclk`` edge  |                                           |
+|                    | that meets a ``clk`` edge, and one repeats the timing of  |                                           |
+|                    | the power-up case.                                        |                                           |
++--------------------+-----------------------------------------------------------+-------------------------------------------+
+| ``reset_power_up`` | The clocks above. ``hresetn`` low from time zero to the   | FRAMING 0 in 40 STATUS reads back to back |
+|                    | ``hclk`` edge at 7.720 ns, ``rst_n`` high until 3.028 ns  | from the first cycle after ``hresetn``,   |
+|                    | and low until 11.028 ns. No START and no ``act_`` beat    | then a ``shape_1x1x1`` layer.             |
+|                    | until BUSY reads 0.                                       |                                           |
++--------------------+-----------------------------------------------------------+-------------------------------------------+
+
+The 2.493 ns ``hclk`` period drifts 7 ps against ``clk`` in every second
+cycle, so the phases of the two clocks repeat after 1,000 ``hclk`` cycles,
+and ``reset_framing`` reaches the boundary at ``hclk`` edge 907 and the
+power-up timing again at edge 2,002.
+
+``reset_power_up`` decides only from a start state that holds a flag. ``make
+rs-power-up`` runs it with every flop of the engine starting from the random
+state of each of 15 seeds and fails when any seed fails. Seeds 116, 155 and
+388, of the first 400, start with ``busy_c``, the framing flag and their
+synchronizer stages at 1. ``make rs-power-up-before`` runs the same seeds on
+the release 1.4 RTL and passes only when some seed fails the FRAMING check.
+
+8.3 Faults and mutants
+----------------------
+
+Five faults of the mends are kept in ``eco/resets/faults``. With each
+applied to the patched copy, the fifteen runs gave the results below.
+
++-----------------------------------+-------------------------------------+-----------------------------------------+
+| Fault                             | Change                              | Runs that failed                        |
++===================================+=====================================+=========================================+
+| ``ready_cleared_with_feeder``     | ``act_tready`` falls at the 4th     | All fifteen, ``reset_streams`` with     |
+|                                   | edge                                | ``act_`` beats at the 4th edge          |
++-----------------------------------+-------------------------------------+-----------------------------------------+
+| ``ready_cleared_with_loader``     | ``wgt_tready`` falls at the 4th     | All fifteen, ``reset_streams`` with     |
+|                                   | edge                                | words lost and results wrong            |
++-----------------------------------+-------------------------------------+-----------------------------------------+
+| ``flag_cleared_with_busy``        | The flag clears with ``busy_c``     | ``reset_framing``, at the boundary      |
++-----------------------------------+-------------------------------------+-----------------------------------------+
+| ``busy_seen_kept_by_fabric_reset``| ``busy_seen`` not cleared by        | ``reset_framing``                       |
+|                                   | ``hresetn``                         |                                         |
++-----------------------------------+-------------------------------------+-----------------------------------------+
+| ``loaded_only_while_busy``        | ``framing_h`` loads only while      | ``core_reset``, ``reset_framing``       |
+|                                   | ``busy_h`` and ``busy_seen``        |                                         |
++-----------------------------------+-------------------------------------+-----------------------------------------+
+
+``make rs-mutants`` runs 21 mutants of the lines that the mends add or change
+and 57 of the 64 mutants of the release 1.4 framing check, taken onto the
+release 1.5 lines. It caught 76. The two others drop ``reset`` from a clear
+that also holds ``reset_next``, and are argued equivalent in Release 1.5
+Reset Mends, Uncaught Mutants, Section 1.
+
+8.4 Not covered
+---------------
+
+The simulation has no delay on the paths between the clocks, so the margin
+of 1,000 ps in the rule for both resets is not exercised by the crossing
+itself. ``flag_cleared_with_busy``, and the mutants that drop ``reset_next``
+from the clear of the flag or make its OR an AND, show only where a ``clk``
+edge meets the last ``hclk`` edge of ``hresetn``, which the boundary trial
+provides. Where the rules allow either value of FRAMING, the testbench
+accepts both and cannot tell which the design must give.
+
+8.5 Runs made
+-------------
+
+The results below were taken on the patched copies of the sources with this
+testbench.
+
++--------------------------------------------------+------------------------------------------------------+
+| Run                                              | Result                                               |
++==================================================+======================================================+
+| Fifteen runs on the release 1.5 RTL, in the      | All pass. In a Verilator build with default options  |
+| simulator and in Verilator                       | the three new runs add 5.4 s to the 27.9 s of the    |
+|                                                  | twelve others                                        |
++--------------------------------------------------+------------------------------------------------------+
+| Fifteen runs on the release 1.4 RTL              | All fail, every run at power-up on the ports at the  |
+|                                                  | 3rd edge, ``reset_streams`` on beats at the 4th edge |
+|                                                  | and wrong results, ``reset_framing`` on FRAMING in   |
+|                                                  | all 30 phases of ``rst_n`` alone and in 13 of the 26 |
+|                                                  | trials of both resets, those with the 3rd edge 3.435 |
+|                                                  | ns or less before the last ``hclk`` edge             |
++--------------------------------------------------+------------------------------------------------------+
+| ``make rs-power-up`` and ``make                  | Pass: all 15 seeds pass on release 1.5, seeds 116,   |
+| rs-power-up-before``                             | 155 and 388 read STATUS 0x5 on release 1.4           |
++--------------------------------------------------+------------------------------------------------------+
+| ``make rs-mutants``                              | 76 caught, 2 argued, none surviving                  |
++--------------------------------------------------+------------------------------------------------------+
+| Fifteen runs with each fault of Section 8.3      | Each fault fails the runs listed there               |
++--------------------------------------------------+------------------------------------------------------+

@@ -1,0 +1,14 @@
+mutant: the reset condition inverted, in the register file, the reset of
+framing_h, on the line of release 1.5
+
+--- a/build/tce_resets/src/rtl/tce_regfile.sv
++++ b/build/tce_resets/src/rtl/tce_regfile.sv
+@@ -258,7 +258,7 @@
+   end
+ 
+   always_ff @(posedge hclk) begin
+-    if (!hresetn) begin
++    if (hresetn) begin
+       framing_h <= 1'b0;
+     end else if (busy_seen) begin
+       framing_h <= framing_s;

@@ -1,0 +1,14 @@
+mutant: hresetn stuck at 1, the lost reset of busy_seen, in the register file,
+the reset of busy_seen
+
+--- a/build/tce_resets/src/rtl/tce_regfile.sv
++++ b/build/tce_resets/src/rtl/tce_regfile.sv
+@@ -250,7 +250,7 @@
+   );
+ 
+   always_ff @(posedge hclk) begin
+-    if (!hresetn) begin
++    if (1'b0) begin
+       busy_seen <= 1'b0;
+     end else begin
+       busy_seen <= busy_h;

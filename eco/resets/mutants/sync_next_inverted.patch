@@ -1,0 +1,13 @@
+mutant: reset_next inverted, in the reset synchronizer, the early copy of the
+core reset
+
+--- a/build/tce_resets/src/rtl/tce_reset_sync.sv
++++ b/build/tce_resets/src/rtl/tce_reset_sync.sv
+@@ -22,6 +22,6 @@
+   end
+ 
+   assign reset_out      = reset_q;
+-  assign reset_next_out = ~synced_n;
++  assign reset_next_out = synced_n;
+ 
+ endmodule
