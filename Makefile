@@ -35,6 +35,9 @@ help:
 	@echo "fr:   fr-src fr-synth fr-layout fr-top fr-views fr-signoff fr-reach fr-scan-sim fr-checks fr-leakage"
 	@echo "      fr-power-share fr-power-bound fr-handoff fr-handoff-check fr-chip-timing fr-pictures fr-mutants"
 	@echo "      ci-framing (release 1.4)"
+	@echo "rs:   rs-src rs-synth rs-layout rs-top rs-views rs-signoff rs-reach rs-scan-sim rs-checks rs-power-share"
+	@echo "      rs-power-bound rs-handoff rs-handoff-check rs-chip-timing rs-pictures rs-power-up rs-power-up-before"
+	@echo "      rs-mutants rs-slack-change ci-resets (release 1.5)"
 
 include tools/tools.mk
 
@@ -106,6 +109,7 @@ include $(sort $(wildcard flow/*/block.mk))
 include flow/handoff.mk
 include flow/spares/spares.mk
 include flow/tce_framing/release.mk
+include flow/tce_resets/release.mk
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
@@ -157,9 +161,9 @@ ci:
 # before the top reads its report, and the own checks, the hand-off folder
 # with its checks and the layout pictures follow. Release 1.1, the ECO on
 # the routed top, then goes through the same steps, and so do release 1.2,
-# the threshold swap, release 1.3, the spare cells, and release 1.4, the
-# framing check on those spares. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# the threshold swap, release 1.3, the spare cells, release 1.4, the
+# framing check on those spares, and release 1.5, the reset mends on the
+# spares of 1.4. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -167,7 +171,8 @@ signoff:
 	for target in tile-signoff tile-scan-sim top-signoff top-scan-sim checks handoff handoff-check chip-timing \
 	    pictures eco-views-beside-vt eco-signoff-beside-vt eco-scan-sim eco-counter-sim eco-checks eco-handoff \
 	    eco-handoff-check eco-chip-timing eco-pictures leakage-1.1 vt-guard vt-handoff vt-handoff-check vt-chip-timing \
-	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff-beside-sp sp-fr-signoff-beside-own fr-slack-change; do \
+	    vt-scan-sim vt-checks vt-leakage vt-pictures vt-top-signoff-beside-sp sp-fr-signoff-beside-own fr-slack-change \
+	    rs-signoff-beside-own rs-slack-change; do \
 	  $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: $$target failed"; }; \
 	done; \
 	test $$failed -eq 0

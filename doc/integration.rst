@@ -129,6 +129,9 @@ asserted, because the macro uses them synchronously.
   reads 1 while the core is in reset and for a few cycles after it, and a START
   or SHAPE write then is refused with REFUSED set. Software therefore polls BUSY
   to 0 after ``rst_n`` before it writes SHAPE and starts a layer.
+- At power-up both resets are applied, ``rst_n`` falling no later than
+  ``hresetn``. From release 1.5 FRAMING then reads 0 from the first read
+  after ``hresetn`` (Nihal-TCE Specification, Section 9.6).
 - SHAPE is not reset. It must be written before the first START.
 - The kernel words survive both resets. After power-up they must be loaded on
   ``wgt_`` before the first layer.
@@ -677,3 +680,37 @@ names release 1.4 and its commit. The check of the views against the layout
 passes, and the chip-level timing run of Section 9 reports no problem at SS
 and FF.
 
+
+14. Release 1.5
+===============
+
+Release 1.5 mends the stream ports and FRAMING at the resets (Nihal-TCE
+Specification, Sections 9.2, 9.6 and 21) as a metal-only change on the
+spares of the 1.4 top. The items below are unchanged from release 1.4.
+
+- Ports, pin shapes, pin order, outline, LEF and supply pins of both levels.
+- Every cell of both levels, its place, size and class, and the fill, and
+  the masks of M7 to M9 and V6 to V8.
+- The tile and all its views, which the 1.5 hand-off takes from release 1.3.
+- Modes, clocks, scan chains, the minimum reset lengths and the constraints
+  of Section 8.2.
+
+The items below change.
+
+- ``act_tready`` and ``wgt_tready`` go low at the 3rd ``clk`` edge after
+  ``rst_n`` falls, one edge earlier than before, so no beat is taken at an
+  edge at which the logic behind the port is reset. A ``wgt_`` source that
+  is not reset with the core keeps its beat until the port rises again, and
+  that beat is written as word 0. Their rise after the reset is unchanged.
+- FRAMING reads 0 after power-up when both resets are applied together with
+  ``rst_n`` falling no later than ``hresetn``, and after a core reset that
+  aborts a layer once BUSY reads 0 (Interface Specification, Section 8).
+- The masks of M1 (landings of new V1 vias), M2 to M6 and V1 to V5 change.
+- 3 more of the top's spares are used, 26 of 729 in all; the spare map of
+  the top marks them.
+- Sign-off holds two reset crossings to 500 ps in a constraint file of the
+  release; the hand-off constraints are those of Section 8.2.
+
+The hand-off folder is ``build/handoff_1.5`` (``make rs-handoff``), with the
+tile's 1.3 views, the top's 1.5 views, both spare maps and a manifest that
+names release 1.5 and its commit.

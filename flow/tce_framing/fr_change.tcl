@@ -1,5 +1,5 @@
 # ============================================================================
-# fr_change.tcl : framing gates wired onto spares of the 1.3 top
+# fr_change.tcl : a gate change wired onto spares of the routed top
 # ============================================================================
 source [file join [file dirname [info script]] .. lib common.tcl]
 
@@ -31,12 +31,24 @@ proc find_net {name} {
     return $net
 }
 
+# New nets carry the change's prefix
+set prefix [setting NEW_NET_PREFIX fr_]
+
 # ============================================================================
 # Spares and flops of the released top
 # ============================================================================
+# A spare is free while an input of it is on a tie net.
+proc tied {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [string match spare_* [$net getName]]} { return 1 }
+    }
+    return 0
+}
+
 set spares {}
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+    if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] && [tied $inst]} {
         dict lappend spares $kind $inst
     }
 }
@@ -79,11 +91,12 @@ proc nearest_flop {x y domain} {
 # Gates of the change
 # ============================================================================
 # Each line names a gate, its spare kinds and its pins, and may hold it to
-# a group. A net named fr_* is new; any other is a released net. A flop's
-# clock is the leaf of the nearest released flop of its clock (@clk, @hclk)
-# or a named net, its scan enable that of the nearest released flop of its
-# clock (@se:clk, @se:hclk), and its scan input comes from the chain that
-# it joins below. An input named @tie stays on the spare's tie net.
+# a group. A net that carries the prefix is new; any other is a released
+# net. A flop's clock is the leaf of the nearest released flop of its
+# clock (@clk, @hclk) or a named net, its scan enable that of the nearest
+# released flop of its clock (@se:clk, @se:hclk), and its scan input comes
+# from the chain that it joins below. An input named @tie stays on the
+# spare's tie net.
 set gates {}
 set text [open [setting GATES]]
 foreach line [split [read $text] \n] {
@@ -181,7 +194,7 @@ set point_cache {}
 set new_net_gates {}
 foreach name $gate_names {
     foreach {pin net} [dict get $gate_pins $name] {
-        if {[string match fr_* $net]} {
+        if {[string match ${::prefix}* $net]} {
             if {![dict exists $new_net_gates $net] || $name ni [dict get $new_net_gates $net]} {
                 dict lappend new_net_gates $net $name
             }
@@ -214,7 +227,7 @@ proc gate_cost {gate assignment} {
     foreach {pin net} [dict get $::gate_pins $gate] {
         if {$net in {@tie @chain @se:clk @se:hclk} || $net in $seen} continue
         lappend seen $net
-        if {[string match fr_* $net]} {
+        if {[string match ${::prefix}* $net]} {
             incr cost [new_net_cost $net $assignment]
         } else {
             incr cost [near $inst $net]
@@ -227,7 +240,7 @@ proc total_cost {assignment} {
     set cost 0
     foreach name $::gate_names {
         foreach {pin net} [dict get $::gate_pins $name] {
-            if {$net in {@tie @chain @se:clk @se:hclk} || [string match fr_* $net]} continue
+            if {$net in {@tie @chain @se:clk @se:hclk} || [string match ${::prefix}* $net]} continue
             incr cost [near [dict get $assignment $name] $net]
         }
     }
@@ -262,7 +275,7 @@ foreach name [lmap entry $order { lindex $entry 0 }] {
         set sum 0
         foreach {pin net} [dict get $gate_pins $name] {
             if {$net in {@tie @chain @se:clk @se:hclk}} continue
-            if {[string match fr_* $net]} {
+            if {[string match ${::prefix}* $net]} {
                 set placed_gates [lmap gate [dict get $new_net_gates $net] { if {[dict exists $trial $gate]} { set gate } else continue }]
                 if {[llength $placed_gates] > 1 || [dict exists $fixed_points $net]} {
                     set saved $new_net_gates
@@ -319,7 +332,7 @@ foreach name $gate_names {
     regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
     foreach {pin net} [dict get $gate_pins $name] {
         if {$net in {@tie @chain @se:clk @se:hclk}} continue
-        if {[string match fr_* $net]} {
+        if {[string match ${::prefix}* $net]} {
             set d [new_net_cost $net $assignment]
         } else {
             set d [near $inst $net]
@@ -365,7 +378,7 @@ foreach {name inst} $placed {
 proc net_of {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        if {![string match fr_* $name]} { error "fr_change: net $name is not in the database" }
+        if {![string match ${::prefix}* $name]} { error "fr_change: net $name is not in the database" }
         set net [odb::dbNet_create $::block $name]
     }
     if {$name ni $::touched} { lappend ::touched $name }
@@ -445,7 +458,8 @@ foreach line [split [read $text] \n] {
 close $text
 
 set first_stage {stage\\?\[0\\?\]}
-set no_cut [list [dict get $placed fr_sync1]]
+set no_cut {}
+if {[dict exists $placed fr_sync1]} { lappend no_cut [dict get $placed fr_sync1] }
 set units {}
 foreach entry $new_flops {
     lassign $entry name inst domain
@@ -529,8 +543,18 @@ if {$longest > [setting CHAIN_LIMIT]} { error "fr_change: a chain holds $longest
 # ============================================================================
 # Touched nets
 # ============================================================================
-# Every net whose pins changed loses its wiring, to be routed again in a
-# session that holds all other nets.
+# A net that the change leaves without pins is removed. Every other net
+# whose pins changed loses its wiring, to be routed again in a session that
+# holds all other nets.
+foreach name $touched {
+    set net [find_net $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        set touched [lsearch -all -inline -not -exact $touched $name]
+        note "$name has no pins left and is removed"
+    }
+}
+
 set touched_file [open [file join [setting FLOW_BUILD] touched_nets.txt] w]
 foreach name [lsort $touched] {
     set net [find_net $name]
