@@ -383,11 +383,11 @@ and their cover are listed below; Sections 9.6 and 20 hold the fixes.
 |       | ``tail_slot[0]`` 5.5 ps).            |          | whole, so stub-only routes were  |                                  |
 |       |                                      |          | not made.                        |                                  |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
-| DR-39 | Both resets at their minimum         | Medium   | The reset table gives the        | Testbench, both resets at one    |
-|       | lengths: ``hresetn`` ends before     |          | outcome by the time ``hresetn``  | phase only; no sweep of the      |
-|       | ``busy_h`` falls, and ``framing_h``  |          | ends (Section 9.6).              | offset (open).                   |
-|       | takes the aborted flag again,        |          |                                  |                                  |
-|       | against "cleared to 0".              |          |                                  |                                  |
+| DR-39 | Both resets at their minimum         | Medium   | The reset table gives the        | Release 1.4's testbench at one   |
+|       | lengths: ``hresetn`` ends before     |          | outcome by the time ``hresetn``  | phase only. Release 1.5 mends    |
+|       | ``busy_h`` falls, and ``framing_h``  |          | ends (Section 9.6).              | the case (DR-46 to DR-51), and   |
+|       | takes the aborted flag again,        |          |                                  | its ``reset_framing`` run sweeps |
+|       | against "cleared to 0".              |          |                                  | 26 offsets.                      |
 +-------+--------------------------------------+----------+----------------------------------+----------------------------------+
 | DR-40 | A layer stalled by an early          | Medium   | Section 9.6 tells software to    | Testbench ``core_reset`` run     |
 |       | ``act_tlast`` and then aborted by    |          | read STATUS before it resets a   | (reset with an error taken: flag |

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_notes.rst : releases 1.0 to 1.3 of the Nihal-TCE macro
+.. release_notes.rst : releases 1.0 to 1.5 of the Nihal-TCE macro
 .. ==========================================================================
 
 =======================
@@ -357,3 +357,73 @@ Function                        pass                     12 runs pass; 10 faults
 - The reach bound of Section 19.3 no longer holds around the used groups.
 - The open items of the earlier releases stand for 1.4 as well.
 
+
+8. Release 1.5
+==============
+
+Release 1.5 mends two faults at the resets (Nihal-TCE Specification,
+Sections 9.2, 9.6 and 21). ``act_tready`` and ``wgt_tready`` now go low at
+the 3rd ``clk`` edge after ``rst_n`` falls, one edge before the feeder and
+loader are reset, so a ``wgt_`` beat is no longer taken at the 4th edge and
+lost; every release before took it there. FRAMING reads 0 after power-up
+with both resets at their minimum lengths, and 0 after a core reset that
+aborts a layer once BUSY reads 0; in release 1.4 it could read a flag from
+before the resets. The change is made in metal alone on three spares of the
+routed 1.4 top, with six input pins moved, and the tile keeps its 1.3
+views. The RTL and testbench changes are patches in ``eco/resets/``, applied
+after those of 1.1 and 1.4, and the stage reuses the change script of
+release 1.4 with the lists in ``eco/resets/``; ``runs/reset_mend.rst``
+records it.
+
+8.1 Figures
+-----------
+
+The table gives the targets of release 1.5, from its sign-off configuration
+(``signoff/tce_resets.toml``) and the own checks, in the development run
+that ``runs/reset_mend.rst`` records. Its sign-off run with ``--record``
+and its release run both ended in SIGNOFF PASS (31 and 32 checks);
+sign-off's ``power_mw`` read 243.009141 mW against the goal of 243.021314
+mW, and the static IR drop 1.42%, as in release 1.4.
+
+==============================  =======================  =========================================
+Target                          Limit                    Measured
+==============================  =======================  =========================================
+Sign-off                        SIGNOFF PASS             PASS, 31 checks; ``--release``
+                                                         PASS, 32 checks, record compared
+Equivalence                     pass                     ``equiv`` against the resynthesized
+                                                         patched RTL passes (sign-off)
+Frozen from 1.4                 held                     ports, pins, pin order, outline, base
+                                                         layers, M7 to M9, V6 to V8 (sign-off)
+Cells added, removed, moved,    0 each                   0, 0, 0, 0 (sign-off goals)
+resized
+Nets rerouted                   plan: 11                 11: 9 routed, 2 tie nets cleared
+Setup at SS                     >= 10 ps                 top +13.3 ps (sign-off), flat +11.6 ps
+                                                         (own)
+Hold at FF and SS               >= 0                     top +4.8 ps at FF (sign-off), flat +5.7
+                                                         and +17.5 ps (own)
+Reset crossings                 500 ps                   314 and 371 ps to spare at SS (sign-off)
+Clock insertion, skew           <= 595 ps, <= 100 ps     520.3 / 96.3 ps SS, 328.6 / 68.8 ps FF
+                                                         (own)
+Scan                            <= 320 flops             longest chain 309; 0 shift mismatches
+Full-load power at TT           1.4's + 12.27 uW share   92.0386 mW (+0.10 uW) (own)
+Idle, partial load power        <= 15%, <= 65%           9.7%, 59.7% (own)
+Views against layout, chip      pass                     pass; 0 problems at SS and FF
+timing
+Function                        pass                     12 runs pass and 3 new runs fail on 1.4;
+                                                         5 faults fail their runs; 76 of 78
+                                                         mutants caught, 2 argued
+==============================  =======================  =========================================
+
+8.2 Open items and limits
+-------------------------
+
+- The margin that the 500 ps bound keeps for the flag's clear rests on
+  static timing; the simulation shows the order of the two clears only
+  where a ``clk`` edge meets an ``hclk`` edge.
+- Where the specification allows either FRAMING value near a reset, the
+  testbench accepts both.
+- The reach bound of Section 19.3 is missed around the used groups for more
+  kinds than in release 1.4.
+- Releases 1.0 to 1.4 keep their behaviour at the resets; their scripts and
+  patches stay in the tree and are rebuilt by ``make signoff``.
+- The open items of the earlier releases stand for 1.5 as well.

@@ -104,6 +104,7 @@ threshold swap, 1.2    sign-off    +13.3       0         +4.8                 0 
 spare cells, 1.3       sign-off    +13.3       0         +4.8                 0      108,625.0   spare_cells
 1.3 rebuild, run 8     sign-off    +13.3       0         +4.8                 0      108,625.0   signoff_8
 framing check, 1.4     sign-off    +13.3       0         +4.8                 0      108,625.0   framing_change
+reset mends, 1.5       sign-off    +13.3       0         +4.8                 0      108,625.0   reset_mend
 =====================  ==========  ==========  ========  =========  ========  =====  ==========  ===================
 
 The synthesis area holds the macros at their Liberty areas. The top's own
@@ -145,3 +146,9 @@ unfinished, wrote the rows of 1.0, 1.1 and the 1.2 tile again unchanged. ``doc/l
 is drawn by ``make fr-pictures`` from the 1.4 top's GDS, with the used spares
 in yellow and the routed nets' wires, taken from the scratch route's DEF, in
 white.
+``views_against_layout_1.5.rpt`` is the view check's table of the 1.5 folder,
+written by ``make rs-handoff-check`` in the development run of release 1.5
+(record reset_mend), whose sign-off run added the row of ``tce_resets`` to
+``signoff.csv``, and ``doc/layout_top_1.5.png`` is drawn by ``make
+rs-pictures`` from the 1.5 top's GDS in the same way, with the three spares
+of the change.

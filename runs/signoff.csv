@@ -103,6 +103,32 @@ tce_recovery,setup_slack_ns,0.013284
 tce_recovery,synth_cells,21996
 tce_recovery,timed_endpoints,36506
 tce_recovery,wire_length_um,1.08147e+06
+tce_resets,bench_cycles,14612
+tce_resets,bench_idle_end_ns,6307.8
+tce_resets,bench_idle_start_ns,307.8
+tce_resets,bench_idle_token_duty_pct,0
+tce_resets,bench_macs_per_cycle,252.286
+tce_resets,bench_partial_end_ns,7504.7
+tce_resets,bench_partial_start_ns,309.7
+tce_resets,bench_partial_token_duty_pct,50.035
+tce_resets,bench_sparse_cycles,6111
+tce_resets,bench_sparse_efficiency_pct,99.836
+tce_resets,bench_sparse_planned_cycles,6101
+tce_resets,bench_workload_end_ns,15690.7
+tce_resets,bench_workload_start_ns,1079.7
+tce_resets,cell_area_um2,5588.25
+tce_resets,core_area_um2,169086
+tce_resets,die_area_um2,169086
+tce_resets,excepted_endpoints,274
+tce_resets,exceptions,16
+tce_resets,hold_slack_ns,0.004784
+tce_resets,max_delays_ns,1.5
+tce_resets,period_ns,1
+tce_resets,power_mw,243.009
+tce_resets,setup_slack_ns,0.013292
+tce_resets,synth_cells,22045
+tce_resets,timed_endpoints,36526
+tce_resets,wire_length_um,1.08312e+06
 tce_spares,bench_cycles,14612
 tce_spares,bench_idle_end_ns,6307.8
 tce_spares,bench_idle_start_ns,307.8
