@@ -15,7 +15,7 @@ build folder, on 4 threads, with the sign-off command 1.6d, at 03:48. The
 development run of release 1.5 (``runs/reset_mend.rst``) shared the machine
 until about 07:05.
 
-At 09:05 it had not finished. It had passed the sign-off runs and own
+At 09:02 it had not finished. It had passed the sign-off runs and own
 checks of releases 1.0 to 1.2 and of the 1.3 tile, and was in the sign-off
 runs of the 1.3 top and of release 1.4, which ran side by side with the own
 checks of both releases; every check of theirs that had ended had passed.
