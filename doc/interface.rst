@@ -192,8 +192,8 @@ reset's outcome in full.
   the second both are high. The transfer after it is decoded normally.
 - A write takes effect at the end of its data phase, and transfers take effect
   in order. A read returns the value that the register holds during its data
-  phase. A read right after a write to the same register returns the written
-  value.
+  phase. A read right after a SHAPE write that is not refused returns the
+  written fields.
 - Word transfers must be aligned, as AHB-Lite requires. The engine ignores
   ``ahb_haddr[1:0]``, so an unaligned word transfer acts on the word that holds
   its address.
@@ -435,9 +435,11 @@ counted from the change of ``rst_n``. Each count is one edge later when
 | Event           | Edge   | Effect                                                             |
 +=================+========+====================================================================+
 | ``rst_n`` falls | 3rd    | ``act_tready`` and ``wgt_tready`` go low. The last ``act_`` and    |
-|                 |        | ``wgt_`` beats can be taken at this edge, one edge before the      |
-|                 |        | feeder and loader are reset. Such a ``wgt_`` beat is written, and  |
-|                 |        | an ``act_`` beat belongs to the layer that the reset aborts.       |
+|                 | (4th   | ``wgt_`` beats can be taken at this edge, one edge before the      |
+|                 | before | feeder and loader are reset. Such a ``wgt_`` beat is written, and  |
+|                 | release| an ``act_`` beat belongs to the layer that the reset aborts.       |
+|                 | 1.5)   | Before release 1.5, a ``wgt_`` beat taken at the 4th edge is not   |
+|                 |        | written.                                                           |
 +-----------------+--------+--------------------------------------------------------------------+
 | ``rst_n`` falls | 5th    | ``res_tvalid`` goes low. The last ``res_`` beat can be taken at    |
 |                 |        | this edge.                                                         |
@@ -490,10 +492,10 @@ The state of the engine is cleared or kept by each reset as below.
 |                                                    | by the reset is not    | running across the     |
 |                                                    | reported               | reset is not reported  |
 +----------------------------------------------------+------------------------+------------------------+
-| FRAMING, from release 1.4                          | Kept, but 0 after an   | Cleared to 0. A layer  |
-|                                                    | aborted layer (Section | still running when the |
-|                                                    | 8.3)                   | reset ends shows its   |
-|                                                    |                        | flag again             |
+| FRAMING, from release 1.4                          | Kept. From release     | Cleared to 0. A layer  |
+|                                                    | 1.5, 0 after an        | still running when the |
+|                                                    | aborted layer (Section | reset ends shows its   |
+|                                                    | 8.3)                   | flag again             |
 +----------------------------------------------------+------------------------+------------------------+
 | Layer counts held in the core, from release 1.1    | Kept                   | Kept                   |
 +----------------------------------------------------+------------------------+------------------------+
@@ -534,12 +536,13 @@ A core reset (``rst_n``) alone has the effects below.
   the beat was taken before the fall while BUSY still reads 1, or at the 1st
   edge after it, the registers read either that layer's counts or the previous
   values, each whole (Nihal-TCE Specification, Section 9.5).
-- From release 1.4, FRAMING reads 0 from the first read with BUSY at 0 after
-  a reset that aborts a layer. It reads either its value before or 0 where the
-  layer's ``res_tlast`` beat is taken at one of the last 3 ``clk`` edges
-  before ``rst_n`` falls or at the 1st to 5th edge after it, and where the
-  core takes a START at the 1st to 3rd edge after the fall (Nihal-TCE
-  Specification, Section 9.6).
+- From release 1.5, FRAMING reads 0 from the first read with BUSY at 0 after
+  a reset that aborts a layer. In release 1.4 it reads either the aborted
+  layer's flag as last shown or 0. From release 1.5 it reads either its value
+  before or 0 where the layer's ``res_tlast`` beat is taken at one of the last
+  3 ``clk`` edges before ``rst_n`` falls or at the 1st to 5th edge after it,
+  and where the core takes a START at the 1st to 3rd edge after the fall
+  (Nihal-TCE Specification, Section 9.6).
 
 A fabric reset (``hresetn``) alone has the effects below.
 
