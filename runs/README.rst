@@ -152,3 +152,6 @@ written by ``make rs-handoff-check`` in the development run of release 1.5
 ``signoff.csv``, and ``doc/layout_top_1.5.png`` is drawn by ``make
 rs-pictures`` from the 1.5 top's GDS in the same way, with the three spares
 of the change.
+Runs 10 and 11 (records signoff_10 and signoff_11), both ended unfinished,
+wrote the rows of releases 1.0 to 1.2 and of the 1.3 tile again unchanged,
+and run 10 that of the 1.3 top as well.
